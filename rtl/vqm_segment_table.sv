@@ -109,18 +109,24 @@ module vqm_segment_table (
   // The queue of an issued dequeue, else that of a presence check, is
   // registered ahead of the 64 compares, so no select reaches them. Their
   // result is registered, and the countdown update follows through the
-  // SRAM.
+  // SRAM. The check queue arrives with its request, so a check counts only
+  // from the second cycle of the request, when the compare register holds
+  // that queue and not the previous check's.
+  logic check_loaded;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      issue_q     <= 1'b0;
-      match_hit   <= 1'b0;
-      match_issue <= 1'b0;
-      match_check <= 1'b0;
+      issue_q      <= 1'b0;
+      check_loaded <= 1'b0;
+      match_hit    <= 1'b0;
+      match_issue  <= 1'b0;
+      match_check  <= 1'b0;
     end else begin
-      issue_q     <= issue_valid;
-      match_hit   <= |compare_match;
-      match_issue <= issue_q;
-      match_check <= check_request & ~issue_q & ~match_check & ~check_done;
+      issue_q      <= issue_valid;
+      check_loaded <= check_request & ~issue_valid;
+      match_hit    <= |compare_match;
+      match_issue  <= issue_q;
+      match_check  <= check_request & check_loaded & ~match_check & ~check_done;
     end
   end
 
