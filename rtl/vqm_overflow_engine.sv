@@ -120,7 +120,7 @@ module vqm_overflow_engine (
     STATE_REFILL_READ,
     STATE_REFILL_MOVE,
     STATE_REFILL_LINK,
-    STATE_REFILL_CLEAR
+    STATE_CLEAR
   } state_t;
 
   // ==========================================================================
@@ -199,6 +199,8 @@ module vqm_overflow_engine (
   logic [1:0]       cand_bank_q;
   logic [7:0]       cand_index_q;
   logic [3:0]       cooldown;
+  logic [9:0]       offer_wait;
+  logic             offer_timeout;
   logic             check_request;
   logic [7:0]       check_queue;
   logic             check_have;
@@ -673,6 +675,23 @@ module vqm_overflow_engine (
                     & (age_valid_q == 4'd0)
                     & (cooldown == 4'd0);
 
+  // Eviction that finds no offer for 1,024 cycles clears every skip mark.
+  // A mark set while its queue was short, or by a tail's stale tag, would
+  // otherwise hold until a refill ends, and a queue whose blocks are all
+  // marked would never be offered. That is four sweeps at 256 blocks per
+  // bank, and two at 512.
+  assign offer_timeout = (offer_wait == 10'h3ff);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offer_wait <= 10'd0;
+    end else if ((state == STATE_IDLE) && evict_open && free_segment_valid && !refill_ready && !pick_valid) begin
+      offer_wait <= offer_wait + 10'd1;
+    end else begin
+      offer_wait <= 10'd0;
+    end
+  end
+
   // ==========================================================================
   // Descriptor read and acceptance
   // ==========================================================================
@@ -751,7 +770,7 @@ module vqm_overflow_engine (
           age_load[age_block[1:0]] = age_lane_free;
         end
       end
-      STATE_REFILL_CLEAR: begin
+      STATE_CLEAR: begin
         age_load_op    = AGE_CLEAR_SKIP;
         age_load_index = 8'd0;
         age_load       = {4{(clear_loaded == 4'd0) & age_lane_free}};
@@ -1100,6 +1119,9 @@ module vqm_overflow_engine (
             link_bank_q    <= pick_bank;
             link_index_q   <= pick_index;
             state          <= STATE_CANDIDATE;
+          end else if (offer_timeout) begin
+            clear_loaded <= 4'd0;
+            state        <= STATE_CLEAR;
           end
         end
 
@@ -1379,12 +1401,12 @@ module vqm_overflow_engine (
           end
           if (link_launch) begin
             clear_loaded <= 4'd0;
-            state        <= STATE_REFILL_CLEAR;
+            state        <= STATE_CLEAR;
           end
         end
 
         // --------------------------------------------------------------------
-        STATE_REFILL_CLEAR: begin
+        STATE_CLEAR: begin
           clear_loaded <= clear_loaded | age_load;
           if ((clear_loaded | age_load) == 4'hf) begin
             state <= STATE_IDLE;

@@ -4,7 +4,7 @@
 
 ROOT   := $(abspath ../../..)
 BUILD  := $(ROOT)/build/engine_rtl/unit
-TESTS  := basic errors late dram200 stream200 stream reserve backpressure reset lead_zero tail overtake race
+TESTS  := basic errors late dram200 stream200 stream reserve backpressure reset lead_zero tail overtake race marked
 SEED   ?= 1
 
 RTL    := $(ROOT)/rtl/vqm_overflow_engine.sv \
@@ -31,5 +31,5 @@ lint:
 
 $(TESTS): $(BUILD)/engine_tb
 	cd $(ROOT) && $(BUILD)/engine_tb +test=$@ +seed=$(SEED) > $(BUILD)/$@.log
-	grep -E '^test|^refill|BENCH' $(BUILD)/$@.log
+	grep -E '^test|^refill|^short|BENCH' $(BUILD)/$@.log
 	grep -q 'BENCH PASS' $(BUILD)/$@.log

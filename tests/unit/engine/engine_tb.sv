@@ -119,6 +119,8 @@ module engine_tb;
   int  waits;
   int  queued_blocks;
   int  probes;
+  int  walk_reads;
+  int  skip_clears;
   int  refill_time_sum;
   int  refill_time_max;
   int  refill_span_sum;
@@ -227,6 +229,8 @@ module engine_tb;
     .waits            (waits),
     .queued_blocks    (queued_blocks),
     .probes           (probes),
+    .walk_reads       (walk_reads),
+    .skip_clears      (skip_clears),
     .refill_time_sum  (refill_time_sum),
     .refill_time_max  (refill_time_max),
     .refill_span_sum  (refill_span_sum),
@@ -410,6 +414,14 @@ module engine_tb;
       "race": begin
         workload = 7;
       end
+      "short": begin
+        workload            = 8;
+        cfg_evict_threshold = 11'd1023;
+      end
+      "marked": begin
+        workload            = 9;
+        cfg_evict_threshold = 11'd1023;
+      end
       default: begin
         $display("BENCH FAIL unknown test %s", test);
         $finish;
@@ -482,8 +494,15 @@ module engine_tb;
         failures++;
       end
       if ((test == "basic" || test == "errors" || test == "late" || test == "reserve" || test == "reset"
-           || test == "backpressure" || test == "lead_zero") && (relinks_total == 0 || refills_total == 0)) begin
+           || test == "backpressure" || test == "lead_zero" || test == "marked")
+          && (relinks_total == 0 || refills_total == 0)) begin
         $display("BENCH FAIL no eviction and refill took place");
+        failures++;
+      end
+      // A short queue is walked once, not once for each of its blocks
+      if (test == "short" && (skip_clears == 0 || walk_reads == 0 || walk_reads > 2 * 8 * (int'(cfg_walk_distance) + 8))) begin
+        $display("BENCH FAIL %0d link reads of eight short queues before the marks were cleared, at most %0d expected",
+                 walk_reads, 2 * 8 * (int'(cfg_walk_distance) + 8));
         failures++;
       end
       if (test == "late" && waits == 0) begin
@@ -491,9 +510,12 @@ module engine_tb;
         failures++;
       end
       failures += model_failures + slave_failures;
-      $display("test %s seed %0d: cycles %0d, dequeued %0d, relinks %0d, refills %0d, waits %0d, probes %0d, write bursts %0d, read bursts %0d, error responses %0d",
+      $display("test %s seed %0d: cycles %0d, dequeued %0d, relinks %0d, refills %0d, waits %0d, probes %0d, write bursts %0d, read bursts %0d, error responses %0d, skip clears %0d",
                test, seed, cycle, blocks_dequeued, relinks_total, refills_total, waits, probes,
-               write_bursts, read_bursts, errors_given);
+               write_bursts, read_bursts, errors_given, skip_clears);
+      if (test == "short") begin
+        $display("short queues: %0d link reads from the last fill to the first clear of the marks", walk_reads);
+      end
       if (refills > 0) begin
         $display("refill after the last reset: %0d refills, %0d cycles on average and %0d at most from the first block taken to link[P], one block every %.2f cycles",
                  refills, refill_time_sum / refills, refill_time_max,

@@ -19,6 +19,8 @@ module engine_top_model (
   output int           waits,
   output int           queued_blocks,
   output int           probes,
+  output int           walk_reads,
+  output int           skip_clears,
   output int           refill_time_sum,
   output int           refill_time_max,
   output int           refill_span_sum,
@@ -325,6 +327,12 @@ module engine_top_model (
         for (int i = 0; i < BLOCKS; i++) begin
           age_skipped[i] = 1'b0;
         end
+        if (bank == 0) begin
+          skip_clears++;
+          if (walk_counting && filled_at != 0 && now > filled_at) begin
+            walk_counting = 1'b0;
+          end
+        end
       end
     endcase
     if (op != 3 && cand_valid[bank] && int'(cand_index[bank]) == index) begin
@@ -343,6 +351,13 @@ module engine_top_model (
   // one block longer once that was rejected (5), a head that overtakes a
   // slow walk while freed blocks return to the same queue (6), and a
   // dequeue in phase 2 under a relink offered with d = lead + 1 (7).
+  // Workload 8 fills eight queues that stay a few blocks short of an
+  // eviction, and counts the engine's link reads from the last fill to the
+  // first clear of the skip marks after it. Workload 9 grows queue 0 by one
+  // block every 300 cycles, so that each of its blocks is marked while the
+  // queue is short or while it is the tail, and only a clear of the marks
+  // lets the long queue be evicted. In both, a block's link word holds
+  // queue 255 until it is written, so that a tail's tag is stale.
   // In workload 6 queues 0 and 5 hold nearly every block. While the walk
   // is held back, every dequeued block goes to the front of the free list,
   // so the next block of queue 0 reuses it at the tail and its new link
@@ -358,11 +373,27 @@ module engine_top_model (
   int     tail_rejects;
   int     tail_relinks;
   longint throttle_until;
+  longint filled_at;
+  longint next_growth;
+  bit     walk_counting;
 
   function automatic void choose_transfer(input int port);
     int queue;
     if (workload == 3 && sequence_in[0] < 400) begin
       queue = 0;
+    end else if (workload == 8) begin
+      queue = -1;
+      for (int q = 8; q < 16; q++) begin
+        if (queue < 0 && sequence_in[q] < int'(walk_distance) + 8 && chance(50)) begin
+          queue = q;
+        end
+      end
+    end else if (workload == 9) begin
+      queue = -1;
+      if (port == 0 && now >= next_growth && sequence_in[0] < int'(walk_distance) + 40) begin
+        queue       = 0;
+        next_growth = now + 300;
+      end
     end else if (workload == 5) begin
       queue = (sequence_in[0] < int'(walk_distance) + ((tail_rejects != 0) ? 17 : 16)) ? 0
             : (!draining && chance(30)) ? 8 + int'($urandom_range(31)) : -1;
@@ -402,7 +433,7 @@ module engine_top_model (
       queue = stream_queue;
     end else if (relinks != 0 && workload < 5 && chance(20)) begin
       queue = int'($urandom_range(3));
-    end else if (workload != 6 && chance(5)) begin
+    end else if (workload != 6 && workload < 8 && chance(5)) begin
       queue = 8 + int'($urandom_range(31));
     end
     if (queue >= 0 && count[queue] != 0) begin
@@ -465,6 +496,16 @@ module engine_top_model (
       tail_armed       = 1'b0;
       tail_rejects     = 0;
       tail_relinks     = 0;
+      filled_at        = 0;
+      next_growth      = 0;
+      walk_counting    = 1'b1;
+      walk_reads       = 0;
+      skip_clears      = 0;
+      if (workload >= 8) begin
+        for (int i = 0; i < BLOCKS; i++) begin
+          link_memory[i] = {10'd0, 1'b0, 8'd255, 3'd0, 10'd0};
+        end
+      end
       copied_pending   = 0;
       refill_started   = 0;
       refill_first_write = 0;
@@ -743,6 +784,9 @@ module engine_top_model (
             schedule(now + 3, EVENT_LINK_WRITE, b, int'(lnk_index[b]) * 4 + b, lnk_wdata[b], -1, 1'b0);
           end else begin
             schedule(now + 3, EVENT_LINK_READ, b, int'(lnk_index[b]) * 4 + b, 32'd0, -1, 1'b0);
+            if (walk_counting && filled_at != 0) begin
+              walk_reads++;
+            end
           end
         end
         if (age_valid[b] && !age_used[b] && chance(grant_percent)) begin
@@ -871,6 +915,9 @@ module engine_top_model (
       queued_blocks = 0;
       for (int q = 0; q < 256; q++) begin
         queued_blocks += count[q];
+      end
+      if (workload == 8 && filled_at == 0 && queued_blocks == 8 * (int'(walk_distance) + 8)) begin
+        filled_at = now;
       end
       if ($test$plusargs("trace") && now % 10000 == 0) begin
         $display("TRACE %0d free %0d copied %0d queued %0d segments %0d draining %0d", now, free_list.size(), copied_pending, queued_blocks, segments_in_use, draining);
