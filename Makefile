@@ -35,7 +35,23 @@ endef
 TILE_MACROS := fakeram_256x128 fakeram7_256x32
 TOP_MACROS  := fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
 
-SYNTH_DEPS := flow/synth/synth.tcl flow/common/platform.tcl $(PLATFORM_LIB)/.done
+# ----------------------------------------------------------------------------
+# Content signatures
+# ----------------------------------------------------------------------------
+# A stage depends on the signatures of its committed inputs, which change only
+# when a file's content does, so a fresh checkout redoes no stage.
+SIG := $(BUILD)/sig
+
+sources = $(addprefix $(SIG)/,$(addsuffix .sha1,$(1)))
+
+$(SIG)/%.sha1: % FORCE
+	@mkdir -p $(@D)
+	@sha1sum $< | cmp -s - $@ 2> /dev/null || sha1sum $< > $@
+
+.PHONY: FORCE
+FORCE:
+
+SYNTH_DEPS := $(call sources,flow/synth/synth.tcl flow/common/platform.tcl) $(PLATFORM_LIB)/.done
 
 # A level's RTL is the list in its design.json.
 design_files = $(if $(wildcard $(1)),$(shell sed -n '/"files"/,/]/{s/.*"\([^"]*\.s\?v\)".*/\1/p;/]/q}' $(1)))
@@ -43,16 +59,16 @@ design_files = $(if $(wildcard $(1)),$(shell sed -n '/"files"/,/]/{s/.*"\([^"]*\
 TILE_NETLIST := $(BUILD)/synth/vqm_tile/synth.v
 TOP_NETLIST  := $(BUILD)/synth/vqm_top/synth.v
 
-$(TILE_NETLIST): designs/vqm_tile.json $(call design_files,designs/vqm_tile.json) $(SYNTH_DEPS)
+$(TILE_NETLIST): $(call sources,designs/vqm_tile.json $(call design_files,designs/vqm_tile.json)) $(SYNTH_DEPS)
 	$(call run_synth,vqm_tile,designs/vqm_tile.json,$(TILE_MACROS),,BLOCKS_PER_BANK=$(BLOCKS_PER_BANK),$(@D))
 
 # Trial synthesis at the smallest accepted size, for the run records.
-$(BUILD)/synth/vqm_tile_bpb128/synth.v: designs/vqm_tile.json $(call design_files,designs/vqm_tile.json) $(SYNTH_DEPS)
+$(BUILD)/synth/vqm_tile_bpb128/synth.v: $(call sources,designs/vqm_tile.json $(call design_files,designs/vqm_tile.json)) $(SYNTH_DEPS)
 	$(call run_synth,vqm_tile,designs/vqm_tile.json,$(TILE_MACROS),,BLOCKS_PER_BANK=128,$(@D))
 
 # The top sees the tile as a hardened block; the tile's macros are read only
 # so that its wrappers parse.
-$(TOP_NETLIST): designs/vqm_top.json $(call design_files,designs/vqm_top.json) $(SYNTH_DEPS)
+$(TOP_NETLIST): $(call sources,designs/vqm_top.json $(call design_files,designs/vqm_top.json)) $(SYNTH_DEPS)
 	$(call run_synth,vqm_top,designs/vqm_top.json,$(TOP_MACROS) $(TILE_MACROS),vqm_tile,,$(@D))
 
 synth-tile: $(TILE_NETLIST)
@@ -70,6 +86,7 @@ include $(wildcard flow/top.mk)
 # Own sign-off scripts
 # ----------------------------------------------------------------------------
 include $(wildcard flow/checks/*.mk)
+include flow/signoff.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI

@@ -8,7 +8,8 @@ TILE_COMMON   := flow/common/openroad.tcl flow/common/platform.tcl flow/tile/set
 
 export TILE_DIR
 
-.PHONY: floorplan-tile scan-tile pdn-tile global-place-tile place-tile clean-tile
+.PHONY: floorplan-tile scan-tile pdn-tile global-place-tile place-tile cts-tile \
+        repair-tile global-route-tile route-tile finish-tile gds-tile clean-tile
 
 # run_tile_stage: stage script, input checkpoint or netlist
 define run_tile_stage
@@ -18,29 +19,67 @@ define run_tile_stage
 	  || { tail -20 $(TILE_DIR)/$(1).log; false; }
 endef
 
-$(TILE_DIR)/1_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC) flow/tile/floorplan.tcl $(TILE_COMMON)
+$(TILE_DIR)/1_floorplan.odb: $(TILE_NETLIST) $(call sources,$(TILE_SDC) flow/tile/floorplan.tcl $(TILE_COMMON))
 	$(call run_tile_stage,floorplan,)
 
-$(TILE_DIR)/2_scan.odb: $(TILE_DIR)/1_floorplan.odb flow/tile/scan.tcl flow/scan/scan.tcl
+$(TILE_DIR)/2_scan.odb: $(TILE_DIR)/1_floorplan.odb $(call sources,flow/tile/scan.tcl flow/scan/scan.tcl)
 	$(call run_tile_stage,scan,$<)
 
-$(TILE_DIR)/3_pdn.odb: $(TILE_DIR)/2_scan.odb flow/tile/pdn.tcl
+$(TILE_DIR)/3_pdn.odb: $(TILE_DIR)/2_scan.odb $(call sources,flow/tile/pdn.tcl)
 	$(call run_tile_stage,pdn,$<)
 
-$(TILE_DIR)/4_global.odb: $(TILE_DIR)/3_pdn.odb flow/tile/global_place.tcl
+$(TILE_DIR)/4_global.odb: $(TILE_DIR)/3_pdn.odb $(call sources,flow/tile/global_place.tcl)
 	$(call run_tile_stage,global_place,$<)
 
-$(TILE_DIR)/5_place.odb: $(TILE_DIR)/4_global.odb flow/tile/detail_place.tcl flow/scan/scan.tcl
+$(TILE_DIR)/5_place.odb: $(TILE_DIR)/4_global.odb $(call sources,flow/tile/detail_place.tcl flow/scan/scan.tcl)
 	$(call run_tile_stage,detail_place,$<)
+
+$(TILE_DIR)/6_cts.odb: $(TILE_DIR)/5_place.odb $(call sources,flow/tile/cts.tcl flow/common/clock_tree.tcl)
+	$(call run_tile_stage,cts,$<)
+
+$(TILE_DIR)/7_repair.odb: $(TILE_DIR)/6_cts.odb $(call sources,$(TILE_SDC) flow/tile/repair.tcl)
+	$(call run_tile_stage,repair,$<)
+
+$(TILE_DIR)/8_global_route.odb: $(TILE_DIR)/7_repair.odb $(call sources,$(TILE_SDC) flow/tile/global_route.tcl)
+	$(call run_tile_stage,global_route,$<)
+
+$(TILE_DIR)/9_route.odb: $(TILE_DIR)/8_global_route.odb $(call sources,flow/tile/detail_route.tcl)
+	$(call run_tile_stage,detail_route,$<)
+
+$(TILE_DIR)/final.odb: $(TILE_DIR)/9_route.odb $(call sources,$(TILE_SDC) flow/tile/finish.tcl)
+	$(call run_tile_stage,finish,$<)
+
+$(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.spef: $(TILE_DIR)/final.odb
 
 floorplan-tile:    $(TILE_DIR)/1_floorplan.odb
 scan-tile:         $(TILE_DIR)/2_scan.odb
 pdn-tile:          $(TILE_DIR)/3_pdn.odb
 global-place-tile: $(TILE_DIR)/4_global.odb
 place-tile:        $(TILE_DIR)/5_place.odb
+cts-tile:          $(TILE_DIR)/6_cts.odb
+repair-tile:       $(TILE_DIR)/7_repair.odb
+global-route-tile: $(TILE_DIR)/8_global_route.odb
+route-tile:        $(TILE_DIR)/9_route.odb
+finish-tile:       $(TILE_DIR)/final.odb
+gds-tile:          $(TILE_DIR)/final.gds
 
 clean-tile:
 	rm -rf $(TILE_DIR)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The SRAM views have no layout, so their cells stay empty.
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst LVT,L,$(subst RVT,R,$(subst SLVT,SL,$(vt))))_1x_220121a.lef)
+STREAM_GDS  := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst LVT,L,$(subst RVT,R,$(subst SLVT,SL,$(vt))))_220121a.gds)
+STREAM_EMPTY := fakeram.*|fakeregfile.*
+
+$(TILE_DIR)/final.gds: $(TILE_DIR)/final.def $(call sources,scripts/stream_gds.py)
+	klayout -zz -r scripts/stream_gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def=$< \
+	  -rd lefs="$(STREAM_LEFS) $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(TILE_MACROS)))" \
+	  -rd gds="$(STREAM_GDS)" -rd allow_empty="$(STREAM_EMPTY)" -rd out=$@ \
+	  > $(TILE_DIR)/stream.log 2>&1 || { tail -20 $(TILE_DIR)/stream.log; false; }
 
 # ----------------------------------------------------------------------------
 # Layout picture
@@ -53,10 +92,10 @@ TILE_PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 .PHONY: picture-tile
 
-$(TILE_DIR)/5_place.def: $(TILE_DIR)/5_place.odb flow/common/write_def.tcl
+$(TILE_DIR)/5_place.def: $(TILE_DIR)/5_place.odb $(call sources,flow/common/write_def.tcl)
 	CHECKPOINT=$< DEF=$@ $(OPENROAD) flow/common/write_def.tcl > $(TILE_DIR)/write_def.log 2>&1
 
-runs/vqm_tile_place.png: $(TILE_DIR)/5_place.def scripts/layout_picture.py
+runs/vqm_tile_place.png: $(TILE_DIR)/5_place.def $(call sources,scripts/layout_picture.py)
 	klayout -zz -r scripts/layout_picture.py -rd def=$< -rd png=$@ -rd width=900 \
 	  -rd lefs="$(TILE_PICTURE_LEFS)" -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp
 

@@ -7,12 +7,14 @@ TOP_SDC        := constraints/vqm_top.func.sdc
 TOP_TILE_VIEWS := $(TOP_DIR)/tile
 TOP_COMMON     := flow/common/openroad.tcl flow/common/platform.tcl flow/top/setup.tcl
 
-# The tile's views come from its latest placed database.
-TILE_VIEW_SOURCE ?= $(TILE_DIR)/5_place.odb
+# The tile's views come from its routed database and extracted parasitics.
+TILE_VIEW_SOURCE ?= $(TILE_DIR)/final.odb
+TILE_VIEW_SPEF   ?= $(TILE_DIR)/final.spef
 
 export TOP_DIR TOP_TILE_VIEWS
 
 .PHONY: tile-views floorplan-top scan-top pdn-top pins-top global-place-top place-top \
+        cts-top repair-top global-route-top route-top finish-top gds-top \
         bumps-top ir-top check-floorplan-top clean-top
 
 # ----------------------------------------------------------------------------
@@ -23,9 +25,9 @@ TILE_VIEW_CORNERS := SS TT FF
 TILE_VIEWS := $(TOP_TILE_VIEWS)/vqm_tile.lef \
               $(foreach corner,$(TILE_VIEW_CORNERS),$(TOP_TILE_VIEWS)/vqm_tile_$(corner).lib)
 
-$(TOP_TILE_VIEWS)/vqm_tile_%.lib: $(TILE_VIEW_SOURCE) flow/top/tile_views.tcl flow/top/tile_view.sdc
+$(TOP_TILE_VIEWS)/vqm_tile_%.lib: $(TILE_VIEW_SOURCE) $(call sources,flow/top/tile_views.tcl flow/top/tile_view.sdc)
 	mkdir -p $(@D)
-	CHECKPOINT=$(TILE_VIEW_SOURCE) CORNER=$* \
+	CHECKPOINT=$(TILE_VIEW_SOURCE) SPEF=$(TILE_VIEW_SPEF) CORNER=$* \
 	  $(OPENROAD) flow/top/tile_views.tcl > $(@D)/views_$*.log 2>&1 \
 	  || { tail -20 $(@D)/views_$*.log; false; }
 
@@ -44,23 +46,47 @@ define run_top_stage
 	  || { tail -20 $(TOP_DIR)/$(1).log; false; }
 endef
 
-$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TILE_VIEWS) flow/top/floorplan.tcl $(TOP_COMMON)
+$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TILE_VIEWS) $(call sources,$(TOP_SDC) flow/top/floorplan.tcl $(TOP_COMMON))
 	$(call run_top_stage,floorplan,)
 
-$(TOP_DIR)/2_scan.odb: $(TOP_DIR)/1_floorplan.odb flow/top/scan.tcl flow/scan/scan.tcl
+$(TOP_DIR)/2_scan.odb: $(TOP_DIR)/1_floorplan.odb $(call sources,flow/top/scan.tcl flow/scan/scan.tcl)
 	$(call run_top_stage,scan,$<)
 
-$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_scan.odb flow/top/pdn.tcl
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_scan.odb $(call sources,flow/top/pdn.tcl)
 	$(call run_top_stage,pdn,$<)
 
-$(TOP_DIR)/4_pins.odb: $(TOP_DIR)/3_pdn.odb flow/top/pins.tcl
+$(TOP_DIR)/4_pins.odb: $(TOP_DIR)/3_pdn.odb $(call sources,flow/top/pins.tcl)
 	$(call run_top_stage,pins,$<)
 
-$(TOP_DIR)/5_global.odb: $(TOP_DIR)/4_pins.odb $(TOP_SDC) flow/top/global_place.tcl
+$(TOP_DIR)/5_global.odb: $(TOP_DIR)/4_pins.odb $(call sources,$(TOP_SDC) flow/top/global_place.tcl)
 	$(call run_top_stage,global_place,$<)
 
-$(TOP_DIR)/6_place.odb: $(TOP_DIR)/5_global.odb $(TOP_SDC) flow/top/detail_place.tcl flow/scan/scan.tcl
+$(TOP_DIR)/6_place.odb: $(TOP_DIR)/5_global.odb $(call sources,$(TOP_SDC) flow/top/detail_place.tcl flow/scan/scan.tcl)
 	$(call run_top_stage,detail_place,$<)
+
+$(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_place.odb $(call sources,flow/top/cts.tcl flow/common/clock_tree.tcl)
+	$(call run_top_stage,cts,$<)
+
+$(TOP_DIR)/8_repair.odb: $(TOP_DIR)/7_cts.odb $(call sources,$(TOP_SDC) flow/top/repair.tcl)
+	$(call run_top_stage,repair,$<)
+
+$(TOP_DIR)/9_global_route.odb: $(TOP_DIR)/8_repair.odb $(call sources,$(TOP_SDC) flow/top/global_route.tcl)
+	$(call run_top_stage,global_route,$<)
+
+$(TOP_DIR)/10_route.odb: $(TOP_DIR)/9_global_route.odb $(call sources,flow/top/detail_route.tcl)
+	$(call run_top_stage,detail_route,$<)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/10_route.odb $(call sources,$(TOP_SDC) flow/top/finish.tcl)
+	$(call run_top_stage,finish,$<)
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
+
+# The tile's own GDS fills its abstract.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TILE_DIR)/final.gds $(call sources,scripts/stream_gds.py)
+	klayout -zz -r scripts/stream_gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def=$< \
+	  -rd lefs="$(STREAM_LEFS) $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(TOP_MACROS))) $(TOP_TILE_VIEWS)/vqm_tile.lef" \
+	  -rd gds="$(STREAM_GDS) $(TILE_DIR)/final.gds" -rd allow_empty="$(STREAM_EMPTY)" -rd out=$@ \
+	  > $(TOP_DIR)/stream.log 2>&1 || { tail -20 $(TOP_DIR)/stream.log; false; }
 
 floorplan-top:    $(TOP_DIR)/1_floorplan.odb
 scan-top:         $(TOP_DIR)/2_scan.odb
@@ -68,6 +94,12 @@ pdn-top:          $(TOP_DIR)/3_pdn.odb
 pins-top:         $(TOP_DIR)/4_pins.odb
 global-place-top: $(TOP_DIR)/5_global.odb
 place-top:        $(TOP_DIR)/6_place.odb
+cts-top:          $(TOP_DIR)/7_cts.odb
+repair-top:       $(TOP_DIR)/8_repair.odb
+global-route-top: $(TOP_DIR)/9_global_route.odb
+route-top:        $(TOP_DIR)/10_route.odb
+finish-top:       $(TOP_DIR)/final.odb
+gds-top:          $(TOP_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
 # Bumps, drop estimate and floorplan check
@@ -77,10 +109,10 @@ place-top:        $(TOP_DIR)/6_place.odb
 TILE_LOGIC_MW ?= 13.0
 export TILE_LOGIC_MW
 
-$(TOP_DIR)/bumps.toml: $(TOP_DIR)/3_pdn.odb flow/top/bumps.tcl
+$(TOP_DIR)/bumps.toml: $(TOP_DIR)/3_pdn.odb $(call sources,flow/top/bumps.tcl)
 	$(call run_top_stage,bumps,$<)
 
-$(TOP_DIR)/ir_summary.txt: $(TOP_DIR)/6_place.odb $(TOP_DIR)/bumps.toml flow/top/ir.tcl
+$(TOP_DIR)/ir_summary.txt: $(TOP_DIR)/6_place.odb $(TOP_DIR)/bumps.toml $(call sources,flow/top/ir.tcl)
 	$(call run_top_stage,ir,$<)
 
 bumps-top: $(TOP_DIR)/bumps.toml
@@ -106,10 +138,10 @@ TOP_PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 .PHONY: picture-top
 
-$(TOP_DIR)/6_place.def: $(TOP_DIR)/6_place.odb flow/common/write_def.tcl
+$(TOP_DIR)/6_place.def: $(TOP_DIR)/6_place.odb $(call sources,flow/common/write_def.tcl)
 	CHECKPOINT=$< DEF=$@ $(OPENROAD) flow/common/write_def.tcl > $(TOP_DIR)/write_def.log 2>&1
 
-runs/vqm_top_place.png: $(TOP_DIR)/6_place.def scripts/layout_picture.py
+runs/vqm_top_place.png: $(TOP_DIR)/6_place.def $(call sources,scripts/layout_picture.py)
 	klayout -zz -r scripts/layout_picture.py -rd def=$< -rd png=$@ -rd width=1400 \
 	  -rd lefs="$(TOP_PICTURE_LEFS)" -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  -rd hide="M6 M7 M8 M9 V6 V7 V8"

@@ -39,6 +39,19 @@ proc read_checkpoint {path macros corner} {
     read_timing_libraries $macros $corner
 }
 
+# Stages after the clock tree time and repair both corners in one session.
+# Macros keep their typical view at each.
+proc read_checkpoint_corners {path macros corners} {
+    read_db $path
+    define_corners {*}$corners
+    suppress_message STA 1212
+    foreach corner $corners {
+        foreach lib [concat [liberty_files $corner] [macro_liberty $macros]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
@@ -120,10 +133,54 @@ proc require_legal_macros {} {
     }
 }
 
+# Global routing is run with congestion allowed, so that a congested result
+# is kept for inspection before the stage stops.
+proc global_route_checked {failed_checkpoint args} {
+    utl::teeStringBegin
+    global_route {*}$args -allow_congestion
+    set text [utl::teeStringEnd]
+    if {[regexp {GRT-0115|finished with overflow} $text]} {
+        write_db $failed_checkpoint
+        utl::error FLW 8 "global routing left overflow; see $failed_checkpoint"
+    }
+}
+
+proc require_clean_routing {report} {
+    set violations 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+        close $channel
+    }
+    if {$violations > 0} {
+        utl::error FLW 9 "detailed routing left $violations violation(s) in $report"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Checkpoints
 # ----------------------------------------------------------------------------
 proc write_checkpoint {path} {
     write_db $path
     write_verilog [file rootname $path].v
+}
+
+# ----------------------------------------------------------------------------
+# Stage reports
+# ----------------------------------------------------------------------------
+proc report_stage_timing {folder stage} {
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $folder/${stage}_setup.rpt
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+        -digits 1 > $folder/${stage}_hold.rpt
+    utl::redirectFileBegin $folder/${stage}_summary.txt
+    report_wns -digits 1
+    report_tns -digits 1
+    report_worst_slack -min -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_clock_skew -digits 1
+    report_clock_min_period
+    report_design_area
+    report_cell_usage
+    utl::redirectFileEnd
 }

@@ -71,3 +71,6 @@ set buffer_cell    BUFx2$vt_suffix
 set tap_cell       TAPCELL$vt_suffix
 set site_name      asap7sc7p5t
 set row_height     0.270
+
+set filler_cells   [list FILLER$vt_suffix FILLERxp5$vt_suffix]
+set rcx_rules      $platform_dir/rcx_patterns.rules

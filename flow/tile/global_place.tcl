@@ -12,7 +12,7 @@ read_constraints $::env(SDC)
 set_parasitic_estimates
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------

@@ -47,6 +47,7 @@ set north_pins         {clk ring_clk rst ring_rst_main ring_rst rst_ring ring_in
 set min_routing_layer  M2
 set max_routing_layer  M6
 set min_clock_layer    M4
+set route_adjustment   0.25
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -61,3 +62,14 @@ set scan_enable_port   scan_en
 # ----------------------------------------------------------------------------
 set place_density      0.62
 set tap_distance       25
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+set clock_root_buffer      BUFx12_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size     20
+set clock_cluster_diameter 40
+set clock_macro_buffer     BUFx12_ASAP7_75t_L
+set setup_margin           10
+set hold_margin            10

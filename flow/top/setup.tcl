@@ -26,12 +26,36 @@ proc read_top_checkpoint {path corner} {
     read_liberty $tile_views/vqm_tile_$corner.lib
 }
 
+proc read_top_checkpoint_corners {path corners} {
+    global top_macros tile_views
+    read_checkpoint_corners $path $top_macros $corners
+    foreach corner $corners {
+        read_liberty -corner $corner $tile_views/vqm_tile_$corner.lib
+    }
+}
+
 # The platform gives M8 and M9 no resistance, which stops the grid analysis.
 proc set_top_parasitic_estimates {} {
     set_parasitic_estimates
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 }
+
+# ============================================================================
+# Routing, clock tree and repair
+# ============================================================================
+
+set min_routing_layer      M2
+set max_routing_layer      M7
+set min_clock_layer        M4
+set route_adjustment       0.25
+set clock_root_buffer      BUFx12_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size     20
+set clock_cluster_diameter 40
+set clock_macro_buffer     BUFx12_ASAP7_75t_L
+set setup_margin           10
+set hold_margin            10
 
 # ============================================================================
 # Scan

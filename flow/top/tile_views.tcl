@@ -8,8 +8,16 @@ set corner $::env(CORNER)
 
 read_checkpoint $::env(CHECKPOINT) {fakeram_256x128 fakeram7_256x32} $corner
 read_constraints flow/top/tile_view.sdc
-set_parasitic_estimates
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Routed views read the tile's extracted parasitics; a view made before
+# routing, for the top's trial runs, estimates them from placement.
+if {$::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+} else {
+    set_parasitic_estimates
+    estimate_parasitics -placement
+}
 
 # The model starts each arc at the tile's clock pin. The top adds the
 # uncertainty and derates of its own SDC, so the view SDC has none.

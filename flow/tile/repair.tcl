@@ -1,0 +1,48 @@
+# ============================================================================
+# repair.tcl : timing repair of vqm_tile against its clock trees
+# ============================================================================
+
+source flow/common/openroad.tcl
+source flow/tile/settings.tcl
+
+set tile_dir $::env(TILE_DIR)
+
+read_checkpoint_corners $::env(CHECKPOINT) [list $data_sram_master $link_sram_master] {SS FF}
+set_parasitic_estimates
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Repair against the built tree
+# ----------------------------------------------------------------------------
+# The SDC is read again so that its port budgets count from the tree's mean
+# arrival at the registers.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold  -hold_margin  $hold_margin -allow_setup_violations
+detailed_placement
+optimize_mirroring
+global_connect
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_placement -verbose
+require_legal_macros
+require_connected_supplies
+require_constrained_endpoints
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_stage_timing $tile_dir repair
+
+write_checkpoint $tile_dir/7_repair.odb

@@ -1,0 +1,42 @@
+# ============================================================================
+# finish.tcl : fill, parasitics and hand-off netlist of vqm_top
+# ============================================================================
+
+source flow/top/setup.tcl
+
+read_top_checkpoint_corners $::env(CHECKPOINT) {SS FF}
+set_top_parasitic_estimates
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+require_connected_supplies
+
+# ============================================================================
+# Database, netlist and DEF
+# ============================================================================
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db      $top_dir/final.odb
+write_def     $top_dir/final.def
+write_verilog $top_dir/final.v
+write_verilog -include_pwr_gnd $top_dir/final_pg.v
+
+# ============================================================================
+# Parasitics and timing
+# ============================================================================
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $top_dir/final.spef
+read_spef -corner SS $top_dir/final.spef
+read_spef -corner FF $top_dir/final.spef
+report_stage_timing $top_dir final

@@ -1,0 +1,51 @@
+# ============================================================================
+# global_route.tcl : global routing and repair of vqm_top
+# ============================================================================
+
+source flow/top/setup.tcl
+
+read_top_checkpoint_corners $::env(CHECKPOINT) {SS FF}
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_top_parasitic_estimates
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set_dont_use $dont_use_cells
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+pin_access
+global_route_checked $top_dir/global_route_failed.odb \
+    -congestion_iterations 100 -congestion_report_file $top_dir/congestion.rpt
+
+# ============================================================================
+# Repair on routed wires
+# ============================================================================
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold  -hold_margin  $hold_margin -allow_setup_violations
+
+global_route -start_incremental
+join_top_region
+detailed_placement
+global_route_checked $top_dir/global_route_failed.odb \
+    -end_incremental -congestion_report_file $top_dir/congestion_repair.rpt
+global_connect
+
+# ============================================================================
+# Checks and reports
+# ============================================================================
+
+check_placement -verbose
+require_connected_supplies
+estimate_parasitics -global_routing
+report_stage_timing $top_dir global_route
+
+write_guides $top_dir/route.guide
+write_checkpoint $top_dir/9_global_route.odb

@@ -1,0 +1,45 @@
+# ============================================================================
+# repair.tcl : timing repair of vqm_top against its clock trees
+# ============================================================================
+
+source flow/top/setup.tcl
+
+read_top_checkpoint_corners $::env(CHECKPOINT) {SS FF}
+set_top_parasitic_estimates
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set_dont_use $dont_use_cells
+
+# ============================================================================
+# Repair against the built tree
+# ============================================================================
+
+# The SDC is read again so that its port budgets count from the tree's mean
+# arrival at the registers.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold  -hold_margin  $hold_margin -allow_setup_violations
+join_top_region
+detailed_placement
+optimize_mirroring
+global_connect
+
+# ============================================================================
+# Checks and reports
+# ============================================================================
+
+check_placement -verbose
+require_legal_macros
+require_connected_supplies
+require_constrained_endpoints
+
+estimate_parasitics -placement
+report_stage_timing $top_dir repair
+
+write_checkpoint $top_dir/8_repair.odb
