@@ -226,6 +226,8 @@ module vqm_overflow_engine (
   logic             chain_tail;
   logic             chain_response;
   logic             skip_pending;
+  logic             mark_pending;
+  logic [9:0]       mark_block;
   logic             abandon_now;
   logic             refill_ready;
 
@@ -569,6 +571,25 @@ module vqm_overflow_engine (
   assign record_tag     = record_word[20:13];
   assign record_segment = record_word[21];
 
+  // Walk marks
+  // Every block whose link word the walk reads is marked skip, so that a
+  // queue found short is walked once and not again for each of its blocks.
+  // A mark still waiting for the age lanes when the next response arrives
+  // is dropped, which costs only a later walk.
+  always_ff @(posedge clk) begin
+    if (response_now) begin
+      mark_block <= {link_index_q, link_bank_q};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mark_pending <= 1'b0;
+    end else begin
+      mark_pending <= (state == STATE_COPY) & (record_valid | (mark_pending & ~|age_load));
+    end
+  end
+
   // ==========================================================================
   // Dequeue counting
   // ==========================================================================
@@ -754,6 +775,10 @@ module vqm_overflow_engine (
     case (state)
       STATE_SKIP: begin
         age_load[cand_bank_q] = age_lane_free;
+      end
+      STATE_COPY: begin
+        age_load_index            = mark_block[9:2];
+        age_load[mark_block[1:0]] = mark_pending & (age_valid_q == 4'd0);
       end
       STATE_RELEASE: begin
         age_load_op    = AGE_FREE;

@@ -4,7 +4,7 @@
 
 ROOT   := $(abspath ../../..)
 BUILD  := $(ROOT)/build/engine_rtl/unit
-TESTS  := basic errors late dram200 stream200 stream reserve backpressure reset lead_zero tail overtake race marked
+TESTS  := basic errors late dram200 stream200 stream reserve backpressure reset lead_zero tail overtake race short marked
 SEED   ?= 1
 
 RTL    := $(ROOT)/rtl/vqm_overflow_engine.sv \

@@ -68,6 +68,7 @@ module engine_axi_slave (
   bit           written [longint];
   burst_t       write_addresses [$];
   logic [127:0] write_beats     [$];
+  bit           write_lasts     [$];
   response_t    write_responses [$];
   read_t        reads           [$];
   int           read_beat;
@@ -98,6 +99,7 @@ module engine_axi_slave (
     if (rst) begin
       write_addresses.delete();
       write_beats.delete();
+      write_lasts.delete();
       write_responses.delete();
       reads.delete();
       read_beat = 0;
@@ -155,18 +157,20 @@ module engine_axi_slave (
           checks_failed++;
         end
         write_beats.push_back(wdata);
-        if (write_addresses.size() != 0 && write_beats.size() == write_addresses[0].beats) begin
-          if (!wlast) begin
-            $display("BENCH FAIL wlast missing on the last beat");
-            checks_failed++;
-          end
-        end else if (wlast) begin
-          $display("BENCH FAIL wlast before the last beat");
-          checks_failed++;
-        end
+        write_lasts.push_back(wlast);
       end
+
+      // Write data may lead its address, so wlast is checked once both
+      // have arrived
       if (write_addresses.size() != 0 && write_beats.size() >= write_addresses[0].beats) begin
         response_t r;
+        for (int i = 0; i < write_addresses[0].beats; i++) begin
+          if (write_lasts[i] != (i == write_addresses[0].beats - 1)) begin
+            $display("BENCH FAIL wlast %0d on beat %0d of a burst of %0d", write_lasts[i], i,
+                     write_addresses[0].beats);
+            checks_failed++;
+          end
+        end
         r.due  = now + longint'($urandom_range(30, 4));
         r.resp = chance(write_error_percent) ? 2'd2 : 2'd0;
         if (r.resp == 2'd0) begin
@@ -179,6 +183,7 @@ module engine_axi_slave (
         end
         for (int i = 0; i < write_addresses[0].beats; i++) begin
           void'(write_beats.pop_front());
+          void'(write_lasts.pop_front());
         end
         void'(write_addresses.pop_front());
         write_responses.push_back(r);

@@ -916,7 +916,7 @@ module engine_top_model (
       for (int q = 0; q < 256; q++) begin
         queued_blocks += count[q];
       end
-      if (workload == 8 && filled_at == 0 && queued_blocks == 8 * (int'(walk_distance) + 8)) begin
+      if (workload == 8 && filled_at == 0 && queued_blocks >= 8 * (int'(walk_distance) + 8)) begin
         filled_at = now;
       end
       if ($test$plusargs("trace") && now % 10000 == 0) begin
