@@ -159,12 +159,21 @@ module vqm_queue_manager (
   // An enqueue port skips its read while the tail buffer is full, so that
   // the buffer drains, since its append could not commit then. The port
   // that skipped is owed the next free entry, so the other port also skips
-  // at three entries, and neither port starves.
+  // at three entries, and neither port starves. The north port's read in
+  // phase 2 holds the last free entry for its commit in phase 3, the cycle
+  // of the south port's read, so the south port also skips and is owed
+  // when only that entry is free. Without that, the north port's commits
+  // take every last entry while the south port reads in vain.
+  logic [1:0] tail_yield;
+
+  assign tail_yield[0] = tail_turn_valid & (tail_turn != 1'b0);
+  assign tail_yield[1] = (tail_turn_valid & (tail_turn != 1'b1)) | port_read_held;
+
   always_comb begin
     for (int e = 0; e < 2; e++) begin
       enq_read[e] = lookahead_valid[e]
                   & (tail_free_entries != 3'd0)
-                  & ~(tail_turn_valid & (tail_turn != 1'(e)) & (tail_free_entries == 3'd1));
+                  & ~(tail_yield[e] & (tail_free_entries == 3'd1));
     end
   end
 
@@ -200,7 +209,8 @@ module vqm_queue_manager (
       tail_turn       <= 1'b0;
     end else begin
       port_read_held <= port_tail_read;
-      if (phase[1] && lookahead_valid[phase[0]] && tail_free_entries == 3'd0) begin
+      if (phase[1] && lookahead_valid[phase[0]]
+          && (tail_free_entries == 3'd0 || (phase[0] && port_read_held && tail_free_entries == 3'd1))) begin
         tail_turn_valid <= 1'b1;
         tail_turn       <= phase[0];
       end else if (phase[1] && tail_turn == phase[0]) begin
