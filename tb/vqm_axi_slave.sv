@@ -89,6 +89,7 @@ module vqm_axi_slave (
   int              read_beat     = 0;
 
   longint unsigned reread [$];
+  longint unsigned count_read_address [$];
 
   int              write_bursts  = 0;
   int              read_bursts   = 0;
@@ -250,6 +251,8 @@ module vqm_axi_slave (
               break;
             end
         end
+        if (burst.length == 0)
+          count_read_address.push_back(burst.address);
         trace_line($sformatf("axi read %010h, %0d beats, due %0d, error beat %0d",
                              burst.address, burst.length + 1, burst.due, burst.error_beat));
         read_burst.push_back(burst);

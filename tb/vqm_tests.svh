@@ -83,6 +83,28 @@
     fail($sformatf("STATUS shows %0d segments in use, expected %0d", value[26:16], segments));
   endtask
 
+  // Segments whose refills read their count beats since a place in the
+  // slave's log, each once, in the order they started
+  function automatic void refills_since(int from, output int order [$]);
+    order.delete();
+    for (int i = from; i < u_axi.count_read_address.size(); i++) begin
+      int segment = int'((u_axi.count_read_address[i] - model.segment_base()) >> 12);
+      if (!(segment inside {order}))
+        order.push_back(segment);
+    end
+  endfunction
+
+  task automatic wait_refills(int from, int count, int limit, output int order [$]);
+    longint deadline = cycle + limit;
+    refills_since(from, order);
+    while (order.size() < count && cycle < deadline) begin
+      @(posedge clk);
+      refills_since(from, order);
+    end
+    if (order.size() < count)
+      fail($sformatf("%0d refills started in %0d cycles, expected %0d", order.size(), limit, count));
+  endtask
+
   task automatic check_axi_errors(int expected);
     int unsigned value;
     bit          answered;
@@ -748,6 +770,41 @@
     drain_all();
     wait_segments(0, 400);
     check_status(0, model.free_at_rest());
+
+    // A refill that follows its relink with no other link request between,
+    // while the south enqueue port appends to a queue in every one of its
+    // management cycles. The threshold lets one eviction run, then eviction
+    // is switched off. The refill's link writes must use the other cycles.
+    step("refill beside a south enqueue port that appends in every management cycle");
+    begin
+      int     copies = model.copies_written;
+      int     reads  = model.block_reads;
+      longint deadline;
+      fill_queue(0, 50, LONG);
+      wait_enqueue_idle();
+      ring_write(HOP_TOP, EVICT_THRESHOLD, model.free_at_rest() + 8);
+      wait_copies(copies + 1, 20000);
+      wait_segments(1, 800);
+      ring_write(HOP_TOP, CONTROL, 0);
+      enqueue(1, 51, 1);
+      wait_enqueue_idle();
+      wait_cycles(20);
+      stream_queue(2, 50, LONG);
+      deadline = cycle + 12000;
+      while (!u_deq_north.idle() && cycle < deadline) begin
+        if (enq_backlog(1) < 3)
+          enqueue(1, 51, 1);
+        @(posedge clk);
+      end
+      if (!u_deq_north.idle())
+        fail("queue 50 not streamed while the south port kept appending");
+      if (model.block_reads != reads + SEGMENT_BLOCKS)
+        fail($sformatf("refill read %0d blocks, expected %0d", model.block_reads - reads, SEGMENT_BLOCKS));
+      ring_write(HOP_TOP, CONTROL, 1);
+      drain_all();
+      wait_segments(0, 400);
+      check_status(0, model.free_at_rest());
+    end
   endtask
 
   // A short old queue next to a long one, and a queue streamed during its walk
@@ -880,8 +937,6 @@
 
     // Every segment number in use at once: at the shortest walk a queue of
     // twenty blocks is long enough, and keeps four blocks on chip
-    // Every segment number in use at once: at the shortest walk a queue of
-    // twenty blocks is long enough, and keeps four blocks on chip
     step("sixty-four segments in use");
     ring_write(HOP_TOP, REFILL_LEAD, 1);
     ring_write(HOP_TOP, WALK_DISTANCE, 2);
@@ -902,13 +957,78 @@
     model.strict_eviction = 0;
     wait_segments(SEGMENTS, 800);
     check_status(SEGMENTS, model.free_at_rest() + SEGMENTS * SEGMENT_BLOCKS);
+
+    // Segment 23 is refilled first, and four more fall due during its
+    // refill, highest first. Service rotates upwards from the last segment
+    // served and wraps to the lowest, across and within groups of eight.
+    step("refills due together, in rotating order");
+    begin
+      int segment_of [5] = '{23, 40, 31, 29, 5};
+      int expected [5]   = '{23, 29, 31, 40, 5};
+      int queue_of [5];
+      int order [$];
+      int from = u_axi.count_read_address.size();
+      for (int i = 0; i < 5; i++) begin
+        queue_of[i] = model.area[segment_of[i]].queue;
+        if (queue_of[i] < 100 || queue_of[i] >= 164)
+          fail($sformatf("segment %0d holds queue %0d, not one of the sixty-four", segment_of[i], queue_of[i]));
+      end
+      dequeue(2, queue_of[0]);
+      wait_refills(from, 1, 4000, order);
+      for (int i = 1; i < 5; i++)
+        dequeue(3, queue_of[i]);
+      wait_refills(from, 5, 12000, order);
+      begin
+        string text = "";
+        foreach (order[i])
+          text = {text, $sformatf(" %0d", order[i])};
+        $display("refills served in the order%s", text);
+      end
+      for (int i = 0; i < order.size(); i++)
+        if (order[i] != expected[i]) begin
+          fail($sformatf("refill %0d served segment %0d, expected %0d", i, order[i], expected[i]));
+          break;
+        end
+      wait_dequeue_idle();
+    end
+
     for (int q = 0; q < 32; q++) begin
-      stream_queue(2, 100 + q, 20);
-      stream_queue(3, 132 + q, 20);
+      stream_queue(2, 100 + q, model.waiting(100 + q));
+      stream_queue(3, 132 + q, model.waiting(132 + q));
     end
     wait_dequeue_idle(80000);
     drain_all();
     wait_segments(0, 400);
+
+    // At the shortest walk, one dequeue during the copy-out leaves the head
+    // at the lead, so that eviction is given up. The queue is evicted again,
+    // and nothing is read back before the head moves on.
+    step("one dequeue during a copy-out at the shortest walk");
+    begin
+      int     reads  = u_axi.read_bursts;
+      int     writes = u_axi.write_beats;
+      longint deadline;
+      fill_queue(0, 190, 20, 1, 2);
+      wait_enqueue_idle();
+      ring_write(HOP_TOP, EVICT_THRESHOLD, 1023);
+      deadline = cycle + 20000;
+      while (u_axi.write_beats == writes && cycle < deadline)
+        @(posedge clk);
+      if (u_axi.write_beats == writes)
+        fail("no copy-out of queue 190 started");
+      dequeue(2, 190);
+      wait_dequeue_idle();
+      wait_segments(1, 800);
+      wait_cycles(1000);
+      if (u_axi.read_bursts != reads)
+        fail($sformatf("%0d AXI read bursts with the head %0d blocks from its segment, at a lead of 1",
+                       u_axi.read_bursts - reads, model.walk()));
+      check_status(1, model.free_at_rest() + SEGMENT_BLOCKS);
+      ring_write(HOP_TOP, EVICT_THRESHOLD, 1000);
+      stream_queue(2, 190, model.waiting(190));
+      wait_dequeue_idle(20000);
+      wait_segments(0, 400);
+    end
 
     // A lead of 0 acts as 1, and a walk below the lead plus one as that sum
     step("lead and walk at their floors");
