@@ -21,7 +21,7 @@ FOUR_STATE := python3 scripts/four_state/four_state.py --macros model/macros
 # so that neither a check that could not run (exit 2) nor an unrelated
 # failure counts.
 define expect_failure
-	status=0; $(4) > $(2)/check.log 2>&1 || status=$$?; \
+	@status=0; $(4) > $(2)/check.log 2>&1 || status=$$?; \
 	grep -E "FAIL|error:|unknown from" $(2)/check.log | tail -n 4; \
 	if [ $$status -eq 1 ] && grep -Eq "$(3)" $(2)/check.log; then \
 	  echo "$(1): the check failed on its bad input  PASS"; \
@@ -33,7 +33,7 @@ endef
 # edited_copy: tool, rule, source, copy. A rule that matches nothing fails.
 define edited_copy
 	$(1) -f $(2) $(3) > $(4)
-	! cmp -s $(3) $(4) || { echo "$(2) changed nothing in $(3)  FAIL"; exit 1; }
+	@! cmp -s $(3) $(4) || { echo "$(2) changed nothing in $(3)  FAIL"; exit 1; }
 endef
 
 # ============================================================================
@@ -68,16 +68,22 @@ check-scan-shift-tile-bad:
 	  --netlist $(SIM_TILE_NETLIST) --chains $(SCAN_TILE_BAD)/chains.txt \
 	  --design designs/vqm_tile.json --out $(SCAN_TILE_BAD)/length)
 
-# Chain 0 of u_tile1 and of u_tile2 swapped at the top's scan inputs
+# Chain 0 of u_tile1 and of u_tile2 swapped at the top's scan inputs, and
+# the clock gates shut in shift
 SCAN_TOP_BAD := $(SIM_CHECKS)/scan_shift_top_bad
 
 check-scan-shift-top-bad:
-	mkdir -p $(SCAN_TOP_BAD)
+	mkdir -p $(SCAN_TOP_BAD)/swap $(SCAN_TOP_BAD)/gates
 	$(call edited_copy,sed,tests/cases/scan_shift_top_swap.sed,$(SIM_TOP_NETLIST),$(SCAN_TOP_BAD)/swap.v)
-	$(call expect_failure,swapped tile chains,$(SCAN_TOP_BAD),scan_out\[8\] .*from scan_in\[16\],$(SCAN_SHIFT) --level vqm_top \
+	$(call edited_copy,sed,tests/cases/scan_shift_top_gates.sed,$(SIM_TOP_NETLIST),$(SCAN_TOP_BAD)/gates.v)
+	$(call expect_failure,swapped tile chains,$(SCAN_TOP_BAD)/swap,scan_out\[8\] .*from scan_in\[16\],$(SCAN_SHIFT) --level vqm_top \
 	  --netlist $(SCAN_TOP_BAD)/swap.v --chains $(SIM_TOP_CHAINS) \
 	  --tile-netlist $(SIM_TILE_NETLIST) --tile-chains $(SIM_TILE_CHAINS) \
-	  --design designs/vqm_top.json --out $(SCAN_TOP_BAD))
+	  --design designs/vqm_top.json --out $(SCAN_TOP_BAD)/swap)
+	$(call expect_failure,shut clock gates,$(SCAN_TOP_BAD)/gates,stuck at x,$(SCAN_SHIFT) --level vqm_top \
+	  --netlist $(SCAN_TOP_BAD)/gates.v --chains $(SIM_TOP_CHAINS) \
+	  --tile-netlist $(SIM_TILE_NETLIST) --tile-chains $(SIM_TILE_CHAINS) \
+	  --design designs/vqm_top.json --out $(SCAN_TOP_BAD)/gates)
 
 # ============================================================================
 # Four-state simulation

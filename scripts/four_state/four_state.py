@@ -24,21 +24,42 @@ BENCHES = {
     "vqm_top":  "four_state_top_tb",
 }
 
+# Reset ports that each bench asserts, with their active levels
+BENCH_RESETS = {
+    "vqm_tile": {"rst": "high", "ring_rst_main": "high", "ring_rst": "high", "rst_ring": "high"},
+    "vqm_top":  {"rst_n": "low", "ring_rst_n": "low"},
+}
 
-def design_sources(design_json, replacements):
+
+def read_design(design_json, level):
+    """design.json, with its resets held to those that the bench drives."""
     with open(design_json) as handle:
         design = json.load(handle)
-    files = [replacements.pop(path, path) for path in design["files"]]
-    if replacements:
-        raise CheckError(f"replaced files not in {design_json}: {sorted(replacements)}")
-    for path in files:
+    resets = {}
+    for entry in [design.get("reset")] + list(design.get("more_resets") or []):
+        if entry:
+            resets[entry["port"]] = entry["active"]
+    if resets != BENCH_RESETS[level]:
+        raise CheckError(f"{design_json} names resets {resets}, the bench drives {BENCH_RESETS[level]}")
+    return design
+
+
+# Storage must start unknown, so no model or design file may hold an initial
+# block.
+def require_no_initial(paths):
+    for path in paths:
         if not os.path.isfile(path):
             raise CheckError(f"{path} not found")
-    # Storage must start unknown, so the design may hold no initial block.
-    for path in files:
         with open(path) as handle:
             if re.search(r"^\s*initial\b", handle.read(), re.M):
                 raise CheckError(f"{path} has an initial block")
+
+
+def design_sources(design, replacements):
+    files = [replacements.pop(path, path) for path in design["files"]]
+    if replacements:
+        raise CheckError(f"replaced files not in the design's list: {sorted(replacements)}")
+    require_no_initial(files)
     includes = [f"-I{folder}" for folder in design.get("inc") or []]
     return includes + files
 
@@ -61,6 +82,9 @@ def main():
         os.remove(log)
 
     # Design: the RTL, or a netlist with the cell models
+    design = read_design(args.design, args.level)
+    macro_models = sorted(glob.glob(os.path.join(args.macros, "*.v")))
+    require_no_initial(macro_models)
     if args.netlist:
         netlist_text, _ = read_module(args.netlist, args.level)
         netlists = [rvt_netlist(netlist_text)]
@@ -76,9 +100,8 @@ def main():
         view = f"netlist {args.netlist}"
     else:
         replacements = dict(entry.split("=", 1) for entry in args.replace)
-        sources = design_sources(args.design, replacements)
+        sources = design_sources(design, replacements)
         view = "RTL"
-    macro_models = sorted(glob.glob(os.path.join(args.macros, "*.v")))
 
     # Simulation
     bench = BENCHES[args.level]
