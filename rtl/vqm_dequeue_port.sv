@@ -161,7 +161,7 @@ module vqm_dequeue_port #(
       flight_empty <= '0;
     end else begin
       flight_valid <= {flight_valid[LATENCY-2:0], launch};
-      flight_last  <= {flight_last[LATENCY-2:0], launch_last};
+      flight_last  <= {flight_last[LATENCY-2:0], launch & launch_last};
       flight_empty <= {flight_empty[LATENCY-2:0], settled & empty};
     end
   end
