@@ -104,6 +104,13 @@ set_input_delay  {*}$ring -min 0   $ring_scan_in
 set_output_delay {*}$ring -max 100 $ring_scan_out
 set_output_delay {*}$ring -min 0   $ring_scan_out
 
+# A chain's ends are wired to its ports in every mode, but in this mode the
+# tester neither drives scan_in nor samples scan_out, and a tile's chain
+# crosses half the strip to reach them. Setup is dropped on these paths and
+# hold kept. They are timed at 100 MHz in the shift mode.
+set_false_path -setup -from $main_scan_in
+set_false_path -setup -to   $main_scan_out
+
 # ============================================================================
 # Resets
 # ============================================================================

@@ -72,10 +72,22 @@ proc net_driver_location {net} {
     return {}
 }
 
-# Each detached pin gets a buffer of its own, fed from the net that feeds the
-# nearest leaf buffer, so that it sits at the leaves' depth of the tree
-# without loading a leaf.
-proc attach_macro_clocks {detached buffer_master} {
+proc net_driver_input {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach input [[$iterm getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                return [$input getNet]
+            }
+        }
+    }
+    return {}
+}
+
+# Each detached pin gets a buffer of its own, fed from the net a given number
+# of levels above the nearest leaf net, so that it sits near the leaves' depth
+# of the tree without loading a leaf.
+proc attach_macro_clocks {detached buffer_master levels} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer_master]
     set leaves_of [dict create]
@@ -112,18 +124,13 @@ proc attach_macro_clocks {detached buffer_master} {
             }
         }
 
-        # The leaf buffer's input net feeds the new buffer.
-        set parent {}
-        foreach leaf_iterm [$best getITerms] {
-            if {![$leaf_iterm isOutputSignal]} continue
-            foreach input [[$leaf_iterm getInst] getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                    set parent [$input getNet]
-                }
+        # The net that many levels above the leaf feeds the new buffer.
+        set parent $best
+        for {set level 0} {$level < $levels} {incr level} {
+            set parent [net_driver_input $parent]
+            if {$parent eq {}} {
+                utl::error FLW 13 "no net $levels level(s) above [$best getName]"
             }
-        }
-        if {$parent eq {}} {
-            utl::error FLW 13 "no input net above [$best getName]"
         }
 
         incr count

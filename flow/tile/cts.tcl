@@ -34,7 +34,7 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -repair_clock_nets
 
-attach_macro_clocks $detached $clock_macro_buffer
+attach_macro_clocks $detached $clock_macro_buffer $clock_macro_levels
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -45,5 +45,6 @@ detailed_placement
 # Reports
 # ----------------------------------------------------------------------------
 report_clock_skew -digits 1 > $tile_dir/cts_skew.txt
+report_clock_latency -digits 1 > $tile_dir/cts_latency.txt
 
 write_checkpoint $tile_dir/6_cts.odb

@@ -31,7 +31,7 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -repair_clock_nets
 
-attach_macro_clocks $detached $clock_macro_buffer
+attach_macro_clocks $detached $clock_macro_buffer $clock_macro_levels
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -43,5 +43,6 @@ detailed_placement
 # ============================================================================
 
 report_clock_skew -digits 1 > $top_dir/cts_skew.txt
+report_clock_latency -digits 1 > $top_dir/cts_latency.txt
 
 write_checkpoint $top_dir/7_cts.odb

@@ -13,8 +13,6 @@ read_guides $top_dir/route.guide
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 detailed_route \
-    -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer    $max_routing_layer \
     -output_drc           $top_dir/route_drc.rpt \
     -droute_end_iter      64 \
     -verbose              1

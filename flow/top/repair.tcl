@@ -20,6 +20,12 @@ set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Scan enable is left free in the flow, so that its tree is buffered and the
+# shift paths get hold repair. Its setup is a shift-mode path at 100 MHz,
+# which the 1 ns functional clock would overstate.
+unset_case_analysis [get_ports $scan_enable_port]
+set_false_path -setup -from [get_ports $scan_enable_port]
 estimate_parasitics -placement
 
 repair_design
