@@ -177,42 +177,62 @@ fix and the test or run that covers it. Bench runs are named by their
        order of service (1,200 cycles, 150 blocks).
      - ``overflow``: two queues refilled together without a stall
 
-2 Open cases
-============
+2 Later cases
+=============
 
 The cases below were found by the bench on seeds outside its twelve listed
-runs, by the unit benches or by working the models by hand. They are not yet
-fixed, and each is listed with what shows it.
+runs, by the unit benches, by the four-state simulation or by working the
+models by hand, each with what shows it and its state.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 45 50
+   :widths: 5 35 30 30
 
    * - No.
      - Case
      - Shown by
+     - State
    * - O1
-     - When every tile's candidate is marked skip and no refill ends, the
-       marks are never cleared and an eligible cold queue is never evicted.
-     - ``+test=overflow +case=errors`` with seeds 8, 31, 33 and 34, and
-       ``+test=reset +case=overflow`` with seeds 32 and 35
+     - A cold queue checked just after a queue with a segment was rejected
+       and marked skip, because the segment table's presence check used the
+       previous candidate's queue. Marks set while a queue was short were
+       never cleared when no refill ended, so the queue was never evicted.
+     - ``+test=overflow +case=errors`` with seed 8 (18 of seeds 1 to 40
+       failed), the engine unit bench's ``marked`` run
+     - Fixed: the check counts from its second cycle, and every mark clears
+       after 1,024 cycles of eviction without an offer (specification 7.1).
+       No seed of 1 to 40 fails.
    * - O2
      - A one-beat block on the south enqueue port is not visible to a
-       dequeue decided 17 cycles after its last beat, with long blocks on the
-       dequeue ports, against the interface's eight cycles.
+       dequeue decided 17 cycles after its last beat. The north port's
+       commit took the tail buffer entry that the south port's read had
+       counted on, in every frame.
      - ``+test=reset +case=random +seed=31``
+     - Partly fixed: the south port is owed the next entry (specification
+       6.5). Seeds 1 to 100 fail 10 times against 21, and what remains is
+       O3's load.
    * - O3
-     - With blocks of one to three beats on all four ports, the tail SRAM is
-       asked for six accesses in four cycles, and appends wait up to 27
-       cycles.
-     - The top unit bench's ``short`` run
+     - With blocks of one to three beats on both enqueue ports, appends fill
+       every cycle of the tail SRAM, and a dequeue read delays a commit
+       beyond eight cycles (up to 20).
+     - The top unit bench's ``short`` run, ``+test=reset +case=random`` with
+       seeds 4, 48, 58, 59, 62, 69, 74, 75, 80 and 89
+     - Open, stated as an exception in the interface (section 2).
    * - O4
      - Several refills due together with fewer than sixteen free blocks, no
        queue to evict and both dequeue ports waiting at segments can
        deadlock. A model with two queues did not finish in five minutes.
      - Worked by hand (the protocol model's README)
+     - Open.
    * - O5
-     - A short queue offered as a candidate is walked again for each of its
-       blocks, up to ``WALK_DISTANCE`` plus 16 link reads each, since no
-       length is known before the walk.
-     - The engine's unit bench, by reasoning
+     - A short queue offered as a candidate was walked again for each of its
+       blocks, up to ``WALK_DISTANCE`` plus 16 link reads each.
+     - The engine unit bench's ``short`` run (7,358 link reads)
+     - Fixed: the walk marks every block it reads (specification 7.2), 177
+       link reads.
+   * - O6
+     - ``n_deq_last`` and ``s_deq_last`` were unknown from cycle 10 after
+       reset while their valid was low, since the return pipeline took the
+       head word's last flag in every cycle.
+     - ``make check-four-state-top``
+     - Fixed: last moves down the pipeline only with a launched beat.

@@ -64,3 +64,61 @@ sent its registers to the main domain, at most 64 cycles of ``ring_clk``.
 eighth bit on ``ring_clk``. No chain is longer than 500 flip-flops.
 ``scan_en`` is 0 in functional mode, and the chains shift at 100 MHz on both
 clocks.
+In functional mode the tester must neither drive ``scan_in`` nor sample
+``scan_out``. Each chain's ends stay wired to its ports, and ``scan_out``
+then shows the last flip-flop of its chain, untimed at 1.0 GHz.
+
+Each chain shifts at 100 MHz with ``scan_en`` at 1 and both resets
+inactive. A bit that enters at ``scan_in`` leaves at ``scan_out`` exactly as
+many cycles later as the chain has flip-flops. The scan flip-flops have an
+inverted output only, so a chain with an odd number of flip-flops returns the
+inverse of what entered and a chain with an even number returns it
+unchanged. The clock gates pass the clock while ``scan_en`` is 1, so nothing
+needs to be set before shifting. Top bit 8b+j is chain j of tile b for b from
+0 to 3, and bits 32 to 55 are the top's own chains. The chain lengths follow
+from placement and are written with each netlist (``scan_chains.txt``).
+
+5 Outputs after reset
+=====================
+
+After both resets have been held low for 40 ns with every valid input low, no
+ready, valid, last, empty or ring command output is unknown in the 1,000
+cycles of ``clk`` that follow, in a four-state simulation that starts with
+every flip-flop and memory unknown. Data, address and burst fields may be
+unknown while their valid is low.
+
+6 Own sign-off scripts
+======================
+
+The targets below are not judged by the sign-off command as stated in the
+specification, so the project measures them with its own scripts, which
+``make signoff`` runs after both levels' sign-off runs. Each fails when an
+input, a figure or a report section is missing, and each has a twin target
+(``NAME-bad``) that must see it fail on a bad input kept in ``tests/cases``.
+The scripts are listed in the following table.
+
+======================== =================================================== ==============================
+Target                   Measured                                            Bound
+======================== =================================================== ==============================
+``check-scan-shift-*``   Every chain of the final netlist shifted through,   Each chain's length and
+                         the top's through the tiles' netlists               polarity
+``check-four-state-*``   Control outputs after reset, RTL and netlist,       None unknown
+                         in Icarus
+``check-flat-timing``    Both levels' netlists and extracted parasitics,     No negative slack
+                         each mode at SS and FF
+``check-tile-budgets``   Each tile port's outside delay in the flat timing,  The tile's port budgets
+                         in all four placements
+``check-clock-skew``     Clock arrival at every register and macro of both   Skew that the budgets assume
+                         levels
+``check-utilization``    Tile core and die, and macros, cells and taps over  Outline as specified, at most
+                         the core (fill and decap not counted)               56.0%
+``check-slvt``           Cells with an SLVT master at each level             At most 25%
+``check-ir-rails``       Tile drop plus top drop, for VDD and for VSS        At most 3% of the supply
+======================== =================================================== ==============================
+
+The 54% utilization is met at placement, where it fixed the outline. The
+clock trees and repair add cells inside the frozen outline, so the routed tile
+may reach 56.0%, a fifth of the standard cells' share at placement. The drop
+of each level is the worst drop per net that its sign-off run reports, and
+the report must come from the database in place. The top's worst drop may lie
+at one of its own cells rather than at a tile, so the sum is an upper bound.

@@ -144,8 +144,9 @@ one beat per cycle takes one beat per cycle.
 
 A block becomes part of its queue when the port commits it, which is within
 eight cycles of its last beat unless the free list is at its reserve. With
-blocks of one to three beats on all four ports at once, a commit can wait
-longer for a free cycle of the tail SRAM. Blocks
+blocks of one to three beats on both enqueue ports while the dequeue ports
+are busy, a commit can wait longer for a free cycle of the tail SRAM or the
+head write buffer. Blocks
 of one port are appended in the order of their transfers. Blocks of the two
 enqueue ports for the same queue are both kept. Their order is the order of
 their commits, and that order is free: a bench can expect either block first.

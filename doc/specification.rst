@@ -249,10 +249,10 @@ only such an append takes an entry, and every append waits while the tail
 write buffer is full.
 
 The tail SRAM is read by all four ports and written in the cycles that they
-leave free. With blocks of one to three beats on all four ports it can be
-asked for six accesses in four cycles, and appends then wait. The interface's
-promise of a commit within eight cycles is not met under that load; this is
-an open item.
+leave free. An append needs one read and one write, so appends of blocks of
+one to three beats on both enqueue ports fill every cycle of a frame, and any
+dequeue read then delays a commit. Under that load a commit can come later
+than eight cycles after its last beat. This is an open item.
 
 A block whose last beat is written in its port's management cycle commits
 in that cycle. Its beat writes reach the SRAM three cycles later, before any
@@ -346,6 +346,13 @@ to the SRAM in order in its write cycles, and a read takes the youngest
 matching entry in place of the SRAM's word. Two entries are always kept free
 for loop updates, which cannot wait.
 
+The north enqueue port reads the tail SRAM in phase 2 and commits in phase 3,
+the cycle of the south port's read. When one tail buffer entry is free and the
+north port read in phase 2 (a registered flag), the south port skips its read
+and is owed the next free entry, as after a skip at a full buffer. Without
+this the north port's commit took the entry that the south port's read had
+counted on in every frame, and the south port starved.
+
 7 Overflow engine
 =================
 
@@ -360,8 +367,15 @@ The engine takes the oldest of the four offers (ties rotate over the banks),
 reads the block's link word for its ``tag`` and accepts that queue q if q is
 valid, has no segment, and its head, tail and valid bit, read together,
 show a queue that the walk below finds long enough. It marks a rejected
-candidate skip in its tile. Skip marks are cleared when the entry is
-freed or allocated, and all of them when a refill ends.
+candidate skip in its tile, and the walk marks every block whose link word
+it reads (section 7.2). Skip marks are cleared when the entry is freed or
+allocated, and all of them when a refill ends or when eviction has run for
+1,024 cycles without an offer from any tile. A mark set while its queue was
+short, or on a tail whose tag was stale, would otherwise hold until a refill
+ends, and a queue whose blocks were all marked would never be offered again.
+The wait is four sweeps at 256 blocks per bank and two at 512. While nothing
+can be evicted, the engine therefore offers and rejects marked blocks again
+about every 1,024 cycles, with the lowest priority of its grants.
 
 The tag of a tail block can be stale, which only means that the engine
 considers another queue; the checks below keep that safe.
@@ -394,6 +408,15 @@ eight beats in an engine slot sequence and writes them to DRAM in one AXI4
 burst of eight beats. The link word of X16 gives the successor Z and its
 count. The count beat follows in a burst of one beat. The segment word
 {P, Z, Z's count, q} is written to the segment SRAM.
+
+Every block whose link word the walk or the copy reads is marked skip when
+its word returns, through the engine's age command register, while no lane
+holds an earlier command. A queue that the walk finds short is therefore
+walked once and not once for each of its blocks, and the blocks ahead of P of
+an evicted queue are not offered again. A mark not yet sent when the next
+word returns is dropped, which costs only a later walk. A cancelled eviction
+leaves its walked blocks marked until they are freed or the marks are
+cleared.
 
 7.3 Relink
 ----------
