@@ -52,9 +52,10 @@ def judge_timing(folder, name, report):
     report(f"{name} parasitics", "parasitics",
            f"{counts['unannotated_loaded_nets']} loaded nets without parasitics, "
            f"{counts['partially_annotated_nets']} partly annotated", "0", missing == 0)
-    unread = counts["black_box_cells"] + counts["sdc_unmatched_objects"]
+    unread = counts["black_box_cells"] + counts["empty_tile_instances"] + counts["sdc_unmatched_objects"]
     report(f"{name} design", "design",
            f"{counts['black_box_cells']} logic cells without a timing view, "
+           f"{counts['empty_tile_instances']} empty tile instances, "
            f"{counts['sdc_unmatched_objects']} SDC objects that match nothing", "0", unread == 0)
     crossing = read_table(folder, "crossing.tsv")
     for check, column in (("setup", "setup_ps"), ("hold", "hold_ps")):

@@ -45,8 +45,8 @@ foreach lib [macro_liberty $flat::all_macros] {
 }
 
 # Netlists
-read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
+read_verilog $::env(FLAT_TILE_NETLIST)
 link_design vqm_top
 
 # Only cells without logic may lack a timing view: a tile or a logic cell
@@ -61,6 +61,15 @@ dict for {cell count} $black_boxes {
     puts "black box: $count of $cell"
 }
 lappend flat::checks [list black_box_cells [tcl::mathop::+ 0 {*}[dict values $black_boxes]]]
+
+# Each tile instance holds the tile's netlist, not an empty module
+set empty_tiles 0
+foreach tile $flat::tiles {
+    set cells [llength [get_cells -quiet $tile/*]]
+    puts "$tile: $cells cells"
+    if {$cells == 0} { incr empty_tiles }
+}
+lappend flat::checks [list empty_tile_instances $empty_tiles]
 
 # ============================================================================
 # Parasitics
