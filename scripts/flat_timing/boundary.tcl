@@ -242,8 +242,8 @@ proc boundary_leaves {instance hierarchical_pin} {
     return $leaves
 }
 
-# Clock pins of the registers and macros that launch into, or capture from,
-# a set of leaf pins.
+# Names of the registers and macros that launch into, or capture from, a
+# set of leaf pins.
 proc launching_registers {pins} {
     global register_clock_pin
     set found {}
