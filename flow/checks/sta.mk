@@ -104,7 +104,7 @@ check-clock-skew: $(foreach corner,$(FLAT_CORNERS),$(call flat_session,func,$(co
 # ----------------------------------------------------------------------------
 # Each check must fail once, at SS in func, on a deliberately bad input: an
 # uncertainty that leaves clk no setup slack, a link request budget cut to
-# 100 ps, and clk reaching u_tile3 100 ps late.
+# 100 ps, and clk reaching u_tile3 300 ps late.
 $(FLAT_BAD_DIR)/timing/session.tsv: $(FLAT_SESSION_DEPS) tests/cases/flat_timing_uncertainty.sdc
 	$(call run_flat_session,$(@D),func,SS,tests/cases/flat_timing_uncertainty.sdc,$(FLAT_BUDGET_SDC))
 

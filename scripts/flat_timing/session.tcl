@@ -104,7 +104,7 @@ foreach line [split $annotation \n] {
         continue
     }
     set net [$pin net]
-    if {$net eq "NULL"} { set net [[$pin term] net] }
+    if {$net eq "NULL" && [$pin term] ne "NULL"} { set net [[$pin term] net] }
     if {$net ne "NULL" && [llength [sta::net_load_pins $net]]} {
         lappend unannotated $name
     } else {
