@@ -288,9 +288,12 @@ proc input_use {leaves clock reference} {
     }
     set latest   [extreme max $latest]
     set earliest [extreme min $earliest]
-    if {$latest eq "" || $earliest eq ""} { return [list [no_arrival $cells] "" "" {} {}] }
-    set use_max [expr {$latest - [dict get $reference late]}]
-    set use_min [expr {$earliest - [dict get $reference early]}]
+    if {$latest eq "" && $earliest eq ""} { return [list [no_arrival $cells] "" "" {} {}] }
+
+    # A path that reaches only hold checks, such as a scan input in func,
+    # carries no max arrival.
+    set use_max [expr {$latest eq "" ? "" : $latest - [dict get $reference late]}]
+    set use_min [expr {$earliest eq "" ? "" : $earliest - [dict get $reference early]}]
     return [list ok $use_max $use_min [capturing_registers $cells] [launching_registers $source]]
 }
 
@@ -318,7 +321,9 @@ proc output_use {leaves clock reference period setup hold} {
     }
     if {![llength $required_max] && ![llength $required_min]} {
         foreach driver $drivers {
-            if {[llength [data_paths $driver $clock max]]} { return [list unchecked "" "" {} {}] }
+            if {[llength [data_paths $driver $clock max]] || [llength [data_paths $driver $clock min]]} {
+                return [list unchecked "" "" {} {}]
+            }
         }
         return [list [no_arrival $drivers] "" "" {} {}]
     }
@@ -336,7 +341,7 @@ proc output_use {leaves clock reference period setup hold} {
 # Why a pin has no arrival from its budget's clock.
 proc no_arrival {pins} {
     foreach pin $pins {
-        if {[llength [data_paths $pin * max]]} { return other_clock }
+        if {[llength [data_paths $pin * max]] || [llength [data_paths $pin * min]]} { return other_clock }
     }
     return constant
 }

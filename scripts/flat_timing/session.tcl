@@ -337,6 +337,10 @@ if {$flat::mode ne "func"} {
 # wire counts: the earliest arrival is taken at the driver outside, and the
 # required time at the loads outside. Both err on the safe side.
 
+# The vertex paths below are read directly, and the reports above leave
+# arrivals and required times partly recomputed, so both are completed first.
+sta::find_requireds
+
 # Reference register of each tile
 set references {}
 foreach tile $flat::tiles {
@@ -425,8 +429,6 @@ foreach tile $flat::tiles {
         set worst_min ""
         set directions {}
         set clocks {}
-        set budget_max -
-        set budget_min -
         foreach row $rows {
             lassign $row instance group port direction clock row_max use_max row_min use_min status
             dict set directions $direction 1
@@ -437,19 +439,24 @@ foreach tile $flat::tiles {
             if {$status ni {ok unconnected constant unchecked}} { incr failed }
             if {$status ni {ok over}} continue
             dict set clocks $clock 1
-            set budget_max $row_max
-            set budget_min $row_min
             if {$use_max ne "-" && ($worst_max eq "" || $row_max - $use_max < [lindex $worst_max 0])} {
-                set worst_max [list [expr {$row_max - $use_max}] $use_max $port]
+                set worst_max [list [expr {$row_max - $use_max}] $row_max $use_max $port]
             }
             if {$use_min ne "-" && ($worst_min eq "" || $use_min - $row_min < [lindex $worst_min 0])} {
-                set worst_min [list [expr {$use_min - $row_min}] $use_min $port]
+                set worst_min [list [expr {$use_min - $row_min}] $row_min $use_min $port]
             }
         }
-        lappend group_rows [list $tile $group [join [dict keys $directions] /] [join [dict keys $clocks] /] $used $unused \
-            $budget_max [format_ps [lindex $worst_max 1]] [format_ps [lindex $worst_max 0]] [expr {$worst_max eq "" ? "-" : [lindex $worst_max 2]}] \
-            $budget_min [format_ps [lindex $worst_min 1]] [format_ps [lindex $worst_min 0]] [expr {$worst_min eq "" ? "-" : [lindex $worst_min 2]}] \
-            [expr {$failed ? "FAIL" : "PASS"}]]
+        set figures {}
+        foreach worst [list $worst_max $worst_min] {
+            if {$worst eq ""} {
+                lappend figures - - - -
+            } else {
+                lassign $worst margin budget use port
+                lappend figures $budget [format_ps $use] [format_ps $margin] $port
+            }
+        }
+        lappend group_rows [list $tile $group [join [dict keys $directions] /] [join [dict keys $clocks] /] \
+                                $used $unused {*}$figures [expr {$failed ? "FAIL" : "PASS"}]]
     }
 }
 write_table budgets.tsv {instance group direction clock used unused budget_max_ps worst_use_max_ps margin_max_ps worst_pin_max \
