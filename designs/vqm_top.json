@@ -72,8 +72,8 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=next_pointer",
-      "+test=two_dequeue",
+      "+test=next_pointer +then=age_sweeps",
+      "+test=two_dequeue +then=age_count",
       "+test=ordering",
       "+test=overflow +case=sustained +axi_latency=200 +seed=6",
       "+test=overflow +case=skip",

@@ -159,29 +159,3 @@ reason = "held status word, taken in ring_clk only on a change of the synchroniz
 scheme = "synchroniser"
 from   = ["u_ring.u_status.acknowledge_toggle*"]
 reason = "acknowledge toggle of the status handshake, two stages in clk"
-
-# ----------------------------------------------------------------------------
-# Extra bench
-# ----------------------------------------------------------------------------
-# Directed age table and ring copy runs, with the rest of the design around the tiles
-[[extra_bench]]
-top      = "vqm_extra_tb"
-files    = ["rtl/vqm_alignment.sv",
-            "rtl/vqm_axi_master.sv",
-            "rtl/vqm_crossbar.sv",
-            "rtl/vqm_dequeue_port.sv",
-            "rtl/vqm_desc_sram.sv",
-            "rtl/vqm_descriptor_store.sv",
-            "rtl/vqm_engine_buffer.sv",
-            "rtl/vqm_enqueue_port.sv",
-            "rtl/vqm_free_list.sv",
-            "rtl/vqm_free_list_rf.sv",
-            "rtl/vqm_overflow_engine.sv",
-            "rtl/vqm_queue_manager.sv",
-            "rtl/vqm_reset_sync.sv",
-            "rtl/vqm_reset_tree.sv",
-            "rtl/vqm_segment_rf.sv",
-            "rtl/vqm_segment_table.sv",
-            "rtl/vqm_top.sv",
-            "tests/bench/vqm_extra_tb.sv"]
-plusargs = ["+test=count", "+test=ages"]

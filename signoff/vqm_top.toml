@@ -650,12 +650,3 @@ sources.VSS = [
     ["M9", 1018.270, 99.030],
     ["M9", 1018.270, 105.030],
 ]
-
-# ----------------------------------------------------------------------------
-# Extra bench
-# ----------------------------------------------------------------------------
-# Directed age table and ring copy runs
-[[extra_bench]]
-top      = "vqm_extra_tb"
-files    = ["tests/bench/vqm_extra_tb.sv"]
-plusargs = ["+test=count", "+test=ages"]

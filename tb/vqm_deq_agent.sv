@@ -81,6 +81,9 @@ module vqm_deq_agent #(
   int           last_count          = 8;
   int           response_timeout    = 3000;
 
+  // Serials of the blocks returned, for the bench's block numbering
+  int           taken_log [$];
+
   initial begin
     req_valid = 1'b0;
     req_queue = '0;
@@ -195,6 +198,8 @@ module vqm_deq_agent #(
                          is_empty ? "empty" : "block", is_empty ? 0 : tag_serial(beat[0][127:96]),
                          response.count));
     model.post_response(response);
+    if (!is_empty)
+      taken_log.push_back(tag_serial(beat[0][127:96]));
     responses++;
 
     // Latency from the first cycle the request is valid with no block left

@@ -47,6 +47,11 @@ module vqm_enq_agent #(
   longint   last_taken       = -1000;
   int       last_count       = 8;
 
+  // Serials of blocks whose first and last beats were taken, for the bench's
+  // block numbering
+  int       start_log [$];
+  int       done_log [$];
+
   initial begin
     valid = 1'b0;
     queue = '0;
@@ -94,8 +99,10 @@ module vqm_enq_agent #(
 
     // Beat taken
     if (rst_n && valid && ready) begin
-      if (beat == 0)
+      if (beat == 0) begin
         model.block_started(block, cycle);
+        start_log.push_back(block.serial);
+      end
       if (cycle >= window_start && cycle < window_end)
         window_beats++;
       last_taken = cycle;
@@ -105,6 +112,7 @@ module vqm_enq_agent #(
         trace_line($sformatf("enq %0d: block %0d queue %0d, %0d beats, first beat in %0d, last in %0d",
                              PORT, block.serial, current.queue, current.count, block.t_first, cycle));
         model.block_done(block, cycle);
+        done_log.push_back(block.serial);
         blocks_taken++;
         busy  = 0;
         block = null;

@@ -27,6 +27,7 @@ module vqm_tb;
   real     ring_offset = 3.7;
   string   test_name   = "workload";
   string   case_name   = "";
+  string   then_name   = "";
   int      seed        = 1;
   int      axi_latency = 0;
 
@@ -220,6 +221,7 @@ module vqm_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("axi_latency=%d", axi_latency));
     void'($value$plusargs("period_ns=%f", clk_period));
@@ -577,6 +579,7 @@ module vqm_tb;
   // ==========================================================================
 
   `include "vqm_tests.svh"
+  `include "vqm_age_tests.svh"
 
   // ==========================================================================
   // Run
@@ -599,8 +602,8 @@ module vqm_tb;
 
   initial begin
     #(0.1);
-    $display("test %s %s seed %0d, clk %0.3f ns, ring_clk %0.3f ns",
-             test_name, case_name, seed, clk_period, ring_period);
+    $display("test %s %s %s seed %0d, clk %0.3f ns, ring_clk %0.3f ns",
+             test_name, case_name, then_name, seed, clk_period, ring_period);
     case (test_name)
       "workload":     test_workload();
       "latency":      test_latency();
@@ -610,6 +613,12 @@ module vqm_tb;
       "overflow":     test_overflow();
       "reset":        test_reset();
       default:        fail($sformatf("no test named %s", test_name));
+    endcase
+    case (then_name)
+      "":             ;
+      "age_count":    test_age_count();
+      "age_sweeps":   test_age_sweeps();
+      default:        fail($sformatf("no following test named %s", then_name));
     endcase
     model.flush();
     if (u_deq_north.over_bound > 5 || u_deq_south.over_bound > 5)
