@@ -9,13 +9,16 @@ TILE_COMMON   := flow/common/openroad.tcl flow/common/platform.tcl flow/tile/set
 export TILE_DIR
 
 .PHONY: floorplan-tile scan-tile pdn-tile global-place-tile place-tile cts-tile \
-        repair-tile global-route-tile route-tile finish-tile gds-tile clean-tile
+        repair-tile global-route-tile route-tile eco-tile finish-tile gds-tile clean-tile
 
+# OpenROAD reads a script as it runs, so each stage runs a copy that an edit
+# to the committed script cannot change halfway.
 # run_tile_stage: stage script, input checkpoint or netlist
 define run_tile_stage
 	mkdir -p $(TILE_DIR)
+	cp flow/tile/$(1).tcl $(TILE_DIR)/$(1).run.tcl
 	NETLIST=$(TILE_NETLIST) SDC=$(TILE_SDC) CHECKPOINT=$(2) \
-	  $(OPENROAD) flow/tile/$(1).tcl > $(TILE_DIR)/$(1).log 2>&1 \
+	  $(OPENROAD) $(TILE_DIR)/$(1).run.tcl > $(TILE_DIR)/$(1).log 2>&1 \
 	  || { tail -20 $(TILE_DIR)/$(1).log; false; }
 endef
 
@@ -34,19 +37,22 @@ $(TILE_DIR)/4_global.odb: $(TILE_DIR)/3_pdn.odb $(call sources,flow/tile/global_
 $(TILE_DIR)/5_place.odb: $(TILE_DIR)/4_global.odb $(call sources,flow/tile/detail_place.tcl flow/scan/scan.tcl)
 	$(call run_tile_stage,detail_place,$<)
 
-$(TILE_DIR)/6_cts.odb: $(TILE_DIR)/5_place.odb $(call sources,flow/tile/cts.tcl flow/common/clock_tree.tcl)
+$(TILE_DIR)/6_cts.odb: $(TILE_DIR)/5_place.odb $(call sources,flow/tile/cts.tcl flow/tile/closure.tcl flow/common/clock_tree.tcl)
 	$(call run_tile_stage,cts,$<)
 
-$(TILE_DIR)/7_repair.odb: $(TILE_DIR)/6_cts.odb $(call sources,$(TILE_SDC) flow/tile/repair.tcl)
+$(TILE_DIR)/7_repair.odb: $(TILE_DIR)/6_cts.odb $(call sources,$(TILE_SDC) flow/tile/repair.tcl flow/tile/closure.tcl)
 	$(call run_tile_stage,repair,$<)
 
-$(TILE_DIR)/8_global_route.odb: $(TILE_DIR)/7_repair.odb $(call sources,$(TILE_SDC) flow/tile/global_route.tcl)
+$(TILE_DIR)/8_global_route.odb: $(TILE_DIR)/7_repair.odb $(call sources,$(TILE_SDC) flow/tile/global_route.tcl flow/tile/closure.tcl)
 	$(call run_tile_stage,global_route,$<)
 
-$(TILE_DIR)/9_route.odb: $(TILE_DIR)/8_global_route.odb $(call sources,flow/tile/detail_route.tcl)
+$(TILE_DIR)/9_route.odb: $(TILE_DIR)/8_global_route.odb $(call sources,flow/tile/detail_route.tcl flow/tile/closure.tcl)
 	$(call run_tile_stage,detail_route,$<)
 
-$(TILE_DIR)/final.odb: $(TILE_DIR)/9_route.odb $(call sources,$(TILE_SDC) flow/tile/finish.tcl)
+$(TILE_DIR)/10_eco.odb: $(TILE_DIR)/9_route.odb $(call sources,$(TILE_SDC) flow/tile/eco.tcl flow/tile/closure.tcl flow/common/eco.tcl)
+	$(call run_tile_stage,eco,$<)
+
+$(TILE_DIR)/final.odb: $(TILE_DIR)/10_eco.odb $(call sources,$(TILE_SDC) flow/tile/finish.tcl flow/tile/closure.tcl)
 	$(call run_tile_stage,finish,$<)
 
 $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.spef: $(TILE_DIR)/final.odb
@@ -60,6 +66,7 @@ cts-tile:          $(TILE_DIR)/6_cts.odb
 repair-tile:       $(TILE_DIR)/7_repair.odb
 global-route-tile: $(TILE_DIR)/8_global_route.odb
 route-tile:        $(TILE_DIR)/9_route.odb
+eco-tile:          $(TILE_DIR)/10_eco.odb
 finish-tile:       $(TILE_DIR)/final.odb
 gds-tile:          $(TILE_DIR)/final.gds
 

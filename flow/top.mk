@@ -14,7 +14,7 @@ TILE_VIEW_SPEF   ?= $(TILE_DIR)/final.spef
 export TOP_DIR TOP_TILE_VIEWS
 
 .PHONY: tile-views floorplan-top scan-top pdn-top pins-top global-place-top place-top \
-        cts-top repair-top global-route-top route-top finish-top gds-top \
+        cts-top repair-top global-route-top route-top eco-top finish-top gds-top \
         bumps-top ir-top check-floorplan-top clean-top
 
 # ----------------------------------------------------------------------------
@@ -38,15 +38,20 @@ tile-views: $(TILE_VIEWS)
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
+# OpenROAD reads a script as it runs, so each stage runs a copy that an edit
+# to the committed script cannot change halfway.
 # run_top_stage: stage script, input checkpoint
 define run_top_stage
 	mkdir -p $(TOP_DIR)
+	cp flow/top/$(1).tcl $(TOP_DIR)/$(1).run.tcl
 	NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) CHECKPOINT=$(2) \
-	  $(OPENROAD) flow/top/$(1).tcl > $(TOP_DIR)/$(1).log 2>&1 \
+	  $(OPENROAD) $(TOP_DIR)/$(1).run.tcl > $(TOP_DIR)/$(1).log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/$(1).log; false; }
 endef
 
-$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TILE_VIEWS) $(call sources,$(TOP_SDC) flow/top/floorplan.tcl $(TOP_COMMON))
+# Placement needs the tile's abstract, whose content does not change with the
+# tile's routing. The stages from the clock tree on need its timing models.
+$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(call sources,$(TOP_TILE_VIEWS)/vqm_tile.lef $(TOP_SDC) flow/top/floorplan.tcl $(TOP_COMMON))
 	$(call run_top_stage,floorplan,)
 
 $(TOP_DIR)/2_scan.odb: $(TOP_DIR)/1_floorplan.odb $(call sources,flow/top/scan.tcl flow/scan/scan.tcl)
@@ -64,19 +69,22 @@ $(TOP_DIR)/5_global.odb: $(TOP_DIR)/4_pins.odb $(call sources,$(TOP_SDC) flow/to
 $(TOP_DIR)/6_place.odb: $(TOP_DIR)/5_global.odb $(call sources,$(TOP_SDC) flow/top/detail_place.tcl flow/scan/scan.tcl)
 	$(call run_top_stage,detail_place,$<)
 
-$(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_place.odb $(call sources,flow/top/cts.tcl flow/common/clock_tree.tcl)
+$(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_place.odb $(TILE_VIEWS) $(call sources,flow/top/cts.tcl flow/top/closure.tcl flow/common/clock_tree.tcl)
 	$(call run_top_stage,cts,$<)
 
-$(TOP_DIR)/8_repair.odb: $(TOP_DIR)/7_cts.odb $(call sources,$(TOP_SDC) flow/top/repair.tcl)
+$(TOP_DIR)/8_repair.odb: $(TOP_DIR)/7_cts.odb $(call sources,$(TOP_SDC) flow/top/repair.tcl flow/top/closure.tcl)
 	$(call run_top_stage,repair,$<)
 
-$(TOP_DIR)/9_global_route.odb: $(TOP_DIR)/8_repair.odb $(call sources,$(TOP_SDC) flow/top/global_route.tcl)
+$(TOP_DIR)/9_global_route.odb: $(TOP_DIR)/8_repair.odb $(call sources,$(TOP_SDC) flow/top/global_route.tcl flow/top/closure.tcl)
 	$(call run_top_stage,global_route,$<)
 
-$(TOP_DIR)/10_route.odb: $(TOP_DIR)/9_global_route.odb $(call sources,flow/top/detail_route.tcl)
+$(TOP_DIR)/10_route.odb: $(TOP_DIR)/9_global_route.odb $(call sources,flow/top/detail_route.tcl flow/top/closure.tcl)
 	$(call run_top_stage,detail_route,$<)
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/10_route.odb $(call sources,$(TOP_SDC) flow/top/finish.tcl)
+$(TOP_DIR)/11_eco.odb: $(TOP_DIR)/10_route.odb $(call sources,$(TOP_SDC) flow/top/eco.tcl flow/top/closure.tcl flow/common/eco.tcl)
+	$(call run_top_stage,eco,$<)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/11_eco.odb $(call sources,$(TOP_SDC) flow/top/finish.tcl flow/top/closure.tcl)
 	$(call run_top_stage,finish,$<)
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
@@ -98,6 +106,7 @@ cts-top:          $(TOP_DIR)/7_cts.odb
 repair-top:       $(TOP_DIR)/8_repair.odb
 global-route-top: $(TOP_DIR)/9_global_route.odb
 route-top:        $(TOP_DIR)/10_route.odb
+eco-top:          $(TOP_DIR)/11_eco.odb
 finish-top:       $(TOP_DIR)/final.odb
 gds-top:          $(TOP_DIR)/final.gds
 

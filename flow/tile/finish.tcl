@@ -4,6 +4,7 @@
 
 source flow/common/openroad.tcl
 source flow/tile/settings.tcl
+source flow/tile/closure.tcl
 
 set tile_dir $::env(TILE_DIR)
 

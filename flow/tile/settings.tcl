@@ -62,15 +62,3 @@ set scan_enable_port   scan_en
 # ----------------------------------------------------------------------------
 set place_density      0.62
 set tap_distance       25
-
-# ----------------------------------------------------------------------------
-# Clock tree and repair
-# ----------------------------------------------------------------------------
-set clock_root_buffer      BUFx12_ASAP7_75t_L
-set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_cluster_size     20
-set clock_cluster_diameter 40
-set clock_macro_buffer     BUFx12_ASAP7_75t_L
-set clock_macro_levels     2
-set setup_margin           10
-set hold_margin            10

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/top/setup.tcl
+source flow/top/closure.tcl
 source flow/common/clock_tree.tcl
 
 # The tree builder finds no layout for its balancing loads when several

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/top/setup.tcl
+source flow/top/closure.tcl
 
 read_top_checkpoint $::env(CHECKPOINT) SS
 read_guides $top_dir/route.guide

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/top/setup.tcl
+source flow/top/closure.tcl
 
 read_top_checkpoint_corners $::env(CHECKPOINT) {SS FF}
 set_top_parasitic_estimates

@@ -1,0 +1,31 @@
+# ============================================================================
+# closure.tcl : routing, clock tree, repair and ECO settings of vqm_top
+# ============================================================================
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set min_routing_layer      M2
+set max_routing_layer      M7
+set min_clock_layer        M4
+set route_adjustment       0.25
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_root_buffer      BUFx12_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size     20
+set clock_cluster_diameter 40
+set clock_macro_buffer     BUFx12_ASAP7_75t_L
+set clock_macro_levels     2
+
+# ============================================================================
+# Repair and ECO
+# ============================================================================
+
+set setup_margin           10
+set hold_margin            10
+set eco_rounds             1
