@@ -157,7 +157,8 @@ def main():
         return 1
 
     verdict = "FAIL" if failures or development else "PASS"
-    print(f"{title}: {len(failures)} item(s) fail: {verdict}")
+    reason = ", and a development run is not a sign-off result" if development else ""
+    print(f"{title}: {len(failures)} item(s) fail{reason}: {verdict}")
     return 0 if verdict == "PASS" else 1
 
 
