@@ -56,19 +56,27 @@ SYNTH_DEPS := $(call sources,flow/synth/synth.tcl flow/common/platform.tcl) $(PL
 # A level's RTL is the list in its design.json.
 design_files = $(if $(wildcard $(1)),$(shell sed -n '/"files"/,/]/{s/.*"\([^"]*\.s\?v\)".*/\1/p;/]/q}' $(1)))
 
+# Synthesis depends on a level's list of RTL files, kept apart from the rest
+# of its design.json (the bench's runs, for example), and written only when
+# the list changes.
+$(BUILD)/synth/%.files: FORCE
+	@mkdir -p $(@D)
+	@echo "$(call design_files,designs/$*.json)" | cmp -s - $@ 2> /dev/null \
+	  || echo "$(call design_files,designs/$*.json)" > $@
+
 TILE_NETLIST := $(BUILD)/synth/vqm_tile/synth.v
 TOP_NETLIST  := $(BUILD)/synth/vqm_top/synth.v
 
-$(TILE_NETLIST): $(call sources,designs/vqm_tile.json $(call design_files,designs/vqm_tile.json)) $(SYNTH_DEPS)
+$(TILE_NETLIST): $(BUILD)/synth/vqm_tile.files $(call sources,$(call design_files,designs/vqm_tile.json)) $(SYNTH_DEPS)
 	$(call run_synth,vqm_tile,designs/vqm_tile.json,$(TILE_MACROS),,BLOCKS_PER_BANK=$(BLOCKS_PER_BANK),$(@D))
 
 # Trial synthesis at the smallest accepted size, for the run records.
-$(BUILD)/synth/vqm_tile_bpb128/synth.v: $(call sources,designs/vqm_tile.json $(call design_files,designs/vqm_tile.json)) $(SYNTH_DEPS)
+$(BUILD)/synth/vqm_tile_bpb128/synth.v: $(BUILD)/synth/vqm_tile.files $(call sources,$(call design_files,designs/vqm_tile.json)) $(SYNTH_DEPS)
 	$(call run_synth,vqm_tile,designs/vqm_tile.json,$(TILE_MACROS),,BLOCKS_PER_BANK=128,$(@D))
 
 # The top sees the tile as a hardened block; the tile's macros are read only
 # so that its wrappers parse.
-$(TOP_NETLIST): $(call sources,designs/vqm_top.json $(call design_files,designs/vqm_top.json)) $(SYNTH_DEPS)
+$(TOP_NETLIST): $(BUILD)/synth/vqm_top.files $(call sources,$(call design_files,designs/vqm_top.json)) $(SYNTH_DEPS)
 	$(call run_synth,vqm_top,designs/vqm_top.json,$(TOP_MACROS) $(TILE_MACROS),vqm_tile,,$(@D))
 
 synth-tile: $(TILE_NETLIST)
