@@ -67,15 +67,18 @@ $(BUILD)/checks/flat_dev/vqm_top.spef: flat-inputs scripts/flat_timing/estimate_
 # One OpenSTA session for each mode and corner writes the slack, the paths
 # across the tiles' pins and, in func, the tile budgets and clock arrivals.
 # The checks below only read its tables.
+# OpenSTA reads its command file as it runs, so each session runs a copy
+# that an edit to the committed script cannot change halfway.
 # run_flat_session: folder, mode, corner, overlays, tile budget SDC files
 define run_flat_session
 	rm -rf $(1)
 	mkdir -p $(1)
+	cp scripts/flat_timing/session.tcl $(1)/session.run.tcl
 	FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(1) FLAT_DEV=$(if $(filter 1,$(FLAT_DEV)),1,0) \
 	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	FLAT_SDC=constraints/vqm_top.$(2).sdc FLAT_BUDGET_SDC="$(5)" FLAT_OVERLAY="$(4)" \
-	  $(STA) scripts/flat_timing/session.tcl > $(1)/session.log 2>&1 \
+	  $(STA) $(1)/session.run.tcl > $(1)/session.log 2>&1 \
 	  || { tail -20 $(1)/session.log; false; }
 endef
 
