@@ -254,14 +254,15 @@
     wait_ports_idle();
   endtask
 
-  // A main reset alone restarts the numbering, with eviction off so that
-  // only the ports move blocks
+  // AXI4 bursts seen, which must stay unchanged while eviction is off
   int age_axi_bursts = 0;
 
   function automatic int axi_bursts();
     return u_axi.write_bursts + u_axi.read_bursts + u_axi.write_address.size();
   endfunction
 
+  // A main reset alone restarts the numbering, with eviction off so that
+  // only the ports move blocks
   task automatic age_table_start();
     wait_ports_idle();
     ring_write(HOP_TOP, CONTROL, 0);
