@@ -122,3 +122,42 @@ may reach 56.0%, a fifth of the standard cells' share at placement. The drop
 of each level is the worst drop per net that its sign-off run reports, and
 the report must come from the database in place. The top's worst drop may lie
 at one of its own cells rather than at a tile, so the sum is an upper bound.
+
+7 Flat timing
+=============
+
+Each tile is closed against its port budgets, and the top against the tile's
+timing model, so neither level's own sign-off sees a path across a tile's
+pins as a whole. ``check-flat-timing``, ``check-tile-budgets`` and
+``check-clock-skew`` read the routed netlists of both levels into one OpenSTA
+session per mode and corner (SS, FF), with the top's extracted SPEF and each
+tile instance's own SPEF read under its instance path. The top's SDC of the
+mode is read with every clock propagated, and the tiles' SRAMs get the same
+10% derate as in the tile's SDC. ``FLAT_DEV=1`` runs the checks on placed
+netlists with estimated parasitics and ideal clocks, and such a run never
+passes. The reports are in ``build/checks/flat``.
+
+The top's SDC counts its port delays from the mean clock arrival at the
+registers. In the flat session that mean is taken over the top's own
+registers only, as in the top's own run, where the tiles and the SRAMs are
+timing models.
+
+The tile budgets are read from the tile's functional SDC. Each tile instance
+is measured against the register nearest the mean clock arrival of its own
+registers, taken late for the max checks and early for the min checks, as
+OpenSTA takes a port delay with a reference pin. An input uses the latest
+arrival at the pin less that reference arrival. An output uses the period
+plus the reference arrival, less the setup uncertainty and the required time
+at the pin. The min checks are formed alike with the earliest arrival, the
+hold uncertainty and the hold requirement. For the max checks the wire
+between the cells on either side of a pin counts as delay outside the tile,
+and for the min checks none of it does, so both figures err on the safe side.
+A pin that connects to nothing outside, or carries a constant, is listed as
+unused, as the outer tiles' forward-lane outputs and return-lane inputs are.
+
+The specification states no figure for the clock skew between the levels.
+The budgets of both levels count from their own mean arrival, so a
+difference between the two means adds to every path across a tile's pins.
+The check holds it to 30 ps, the bar that sign-off sets for port registers
+within one level, comparing for each tile the mean arrival at its registers
+on paths across its pins with the mean at the registers on the other side.

@@ -36,6 +36,7 @@ proc touched_nets {snapshot} {
 # Repairs against extracted parasitics, legalizes, and routes again the nets
 # whose pins changed or moved. Fill comes after the last round.
 proc eco_round {rcx_rules margins spef corners drc_report {before_legalize {}}} {
+    global repair_tns
     lassign $margins setup_margin hold_margin
 
     define_process_corner -ext_model_index 0 X
@@ -49,7 +50,10 @@ proc eco_round {rcx_rules margins spef corners drc_report {before_legalize {}}} 
 
     set snapshot [instance_snapshot]
     global_route -start_incremental
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
+    # Buffering from global routes fails on routed nets (RSZ-0074), so setup
+    # is repaired by sizing and threshold swaps only.
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -skip_pin_swap \
+        -skip_buffering -skip_gate_cloning
     repair_timing -hold  -hold_margin  $hold_margin -allow_setup_violations
     if {$before_legalize ne {}} {
         uplevel #0 $before_legalize

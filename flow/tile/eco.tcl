@@ -10,6 +10,7 @@ source flow/tile/closure.tcl
 set tile_dir $::env(TILE_DIR)
 
 read_checkpoint_corners $::env(CHECKPOINT) [list $data_sram_master $link_sram_master] {SS FF}
+set_parasitic_estimates
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -28,4 +28,11 @@ set clock_macro_levels     2
 
 set setup_margin           10
 set hold_margin            10
-set eco_rounds             1
+# The top's first pass repairs only the worst endpoint of each group at each
+# step: with the present clock tree, hundreds of boundary and clock-gate
+# paths fail by up to 200 ps, and a repair of all of them had not finished
+# its first pass in 15 minutes.
+set repair_tns             0
+# The first pass takes the routed top to GDS without a repair round, which
+# would cost a second detailed route of about an hour.
+set eco_rounds             0
