@@ -637,8 +637,9 @@ Strip length  eight times the height                     1,056.3 um
 Top region    1,056.3 - 4 x 218.16 - 6 x 4               159.7 um wide
 ============= ========================================== ======================
 
-The outline is fixed at RTL freeze. Trial figures behind it are in the run
-records.
+The outline is fixed at RTL freeze (section 14): tile die 218.16 x 122.04 um
+and core 217.08 x 120.96 um, inset by 0.54 um on each side, at 53.94%
+utilization at placement. Trial figures behind it are in the run records.
 
 10.2 Pins and macros
 --------------------
@@ -711,7 +712,18 @@ Scan chains are made per clock domain after synthesis, at most 500
 flip-flops each, stitched by placement, and never end on a synchronizer's
 first stage. The chain count is fixed from the trial synthesis. Each tile
 has 2,475 flip-flops in eight chains, seven on ``clk`` of at most 341 and one
-on ``ring_clk`` of 90. The top has 9,787 flip-flops in 24 chains, 21 on
+on ``ring_clk`` of 90. The top has 9,809 flip-flops in 24 chains, 21 on
 ``clk`` and three on ``ring_clk``, so ``scan_in`` and ``scan_out`` are 56 bits
 wide: bits 8b+7 to 8b go to tile b, and bits 55 to 32 are the top's own, with
 every eighth chain (bits 39, 47 and 55) on ``ring_clk``.
+
+14 RTL freeze
+=============
+
+The RTL is frozen at revision ``fe1b022``, after the fixes of the later
+review cases O1, O5 and O6 and the south port's share of the tail buffer
+(O2). The tile's outline is fixed with it, as given in section 10.1. From
+freeze on, the bench's coverage is held at 90% of lines and branches on every
+landing, and an RTL change needs a reason from a report, a review finding or
+a failing test, written in its commit.
+

@@ -10,15 +10,16 @@ SIGNOFF_DIR := $(BUILD)/signoff
 # Sign-off command
 # ----------------------------------------------------------------------------
 # Each run writes its verdict to a file of its own, so that the own checks
-# still run after a miss and the target fails at the end.
+# still run after a miss and the target fails at the end. Its figures go to
+# runs/signoff.csv.
 $(SIGNOFF_DIR)/vqm_tile.verdict: $(TILE_DIR)/final.gds $(TILE_DIR)/final.odb
 	mkdir -p $(@D)
-	signoff run signoff/vqm_tile.toml > $(SIGNOFF_DIR)/vqm_tile.log 2>&1; \
+	signoff run signoff/vqm_tile.toml -j $(THREADS) --record > $(SIGNOFF_DIR)/vqm_tile.log 2>&1; \
 	  tail -1 $(SIGNOFF_DIR)/vqm_tile.log > $@
 
 $(SIGNOFF_DIR)/vqm_top.verdict: $(TOP_DIR)/final.gds $(TOP_DIR)/final.odb $(SIGNOFF_DIR)/vqm_tile.verdict
 	mkdir -p $(@D)
-	signoff run signoff/vqm_top.toml > $(SIGNOFF_DIR)/vqm_top.log 2>&1; \
+	signoff run signoff/vqm_top.toml -j $(THREADS) --record > $(SIGNOFF_DIR)/vqm_top.log 2>&1; \
 	  tail -1 $(SIGNOFF_DIR)/vqm_top.log > $@
 
 signoff-tile: $(SIGNOFF_DIR)/vqm_tile.verdict
