@@ -106,4 +106,10 @@ runs/vqm_tile_place.png: $(TILE_DIR)/5_place.def $(call sources,scripts/layout_p
 	klayout -zz -r scripts/layout_picture.py -rd def=$< -rd png=$@ -rd width=900 \
 	  -rd lefs="$(TILE_PICTURE_LEFS)" -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp
 
-picture-tile: runs/vqm_tile_place.png
+# The routed tile, with the grid's straps left out so that the cells and
+# macros show.
+runs/vqm_tile_final.png: $(TILE_DIR)/final.def $(call sources,scripts/layout_picture.py)
+	klayout -zz -r scripts/layout_picture.py -rd def=$< -rd png=$@ -rd width=900 \
+	  -rd lefs="$(TILE_PICTURE_LEFS)" -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd hide="M1 M2 V1 V2 M5 M6 V5 V0"
+
+picture-tile: runs/vqm_tile_place.png runs/vqm_tile_final.png

@@ -155,4 +155,9 @@ runs/vqm_top_place.png: $(TOP_DIR)/6_place.def $(call sources,scripts/layout_pic
 	  -rd lefs="$(TOP_PICTURE_LEFS)" -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  -rd hide="M6 M7 M8 M9 V6 V7 V8"
 
-picture-top: runs/vqm_top_place.png
+runs/vqm_top_final.png: $(TOP_DIR)/final.def $(call sources,scripts/layout_picture.py)
+	klayout -zz -r scripts/layout_picture.py -rd def=$< -rd png=$@ -rd width=1400 \
+	  -rd lefs="$(TOP_PICTURE_LEFS)" -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  -rd hide="M6 M7 M8 M9 V6 V7 V8"
+
+picture-top: runs/vqm_top_place.png runs/vqm_top_final.png

@@ -12,3 +12,8 @@ top_place_first,vqm_top,detailed placement,-113.2,-86441.0,26.6,,,,47905,top_pla
 top_place_round1,vqm_top,detailed placement,-21.7,-118.2,27.5,,,,48461,top_placement.rst
 top_place_round2,vqm_top,detailed placement,-2.8,-3.3,26.4,,,,48109,top_placement.rst
 top_synth_timing_rounds,vqm_top,synthesis,,,,,,,45628,top_synthesis.rst
+tile_cts_leaf_srams,vqm_tile,clock tree,,,,,,,,tile_route.rst
+tile_repair_scan_free,vqm_tile,repair,-119.0,-61747.0,9.5,,,,,tile_route.rst
+tile_repair,vqm_tile,repair,-5.7,-11.3,9.7,,,,,tile_route.rst
+tile_global_route,vqm_tile,global route,-15.4,-69.3,5.9,0,,,,tile_route.rst
+tile_route_first,vqm_tile,detailed route,-15.5,-75.9,-1.0,0,0,14318,20486,tile_route.rst

@@ -72,5 +72,9 @@ set tap_cell       TAPCELL$vt_suffix
 set site_name      asap7sc7p5t
 set row_height     0.270
 
-set filler_cells   [list FILLER$vt_suffix FILLERxp5$vt_suffix]
+# Each flavour's rows take its own fillers.
+set filler_cells {}
+foreach vt $vt_list {
+    lappend filler_cells FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt]
+}
 set rcx_rules      $platform_dir/rcx_patterns.rules
