@@ -12,30 +12,32 @@ macros, in a strip eight times as long as it is tall.
 
 ## Status
 
-The design is **not signed off**. It is at the trial netlist: RTL, bench,
-constraints and both levels through placement. Clock trees, routing, GDS and
-a full sign-off run are the next work. Figures come from commit `50f3d5c`
-(the last RTL change), from the runs named in the table. Figures that rest on
-the SRAMs' typical-only timing views are estimates.
+The design is **not signed off**. The RTL is frozen at `fe1b022`, with the
+tile's outline (die 218.16 x 122.04 um, core 217.08 x 120.96 um). The tile
+has been taken to GDS by `make gds-tile` and through a whole `signoff run`
+(runs/tile_route.rst); the top's first pass to GDS is under way with the
+tile's routed views. Every miss stands in `signoff/pending` with its figure.
+Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | at least 3.99 beats/cycle | 4.00 | `signoff run signoff/vqm_top.toml --only lock,design,bench` |
+| Sustained throughput | at least 3.99 beats/cycle | 4.00 | `signoff run signoff/vqm_tile.toml` (bench), this commit |
 | Read latency, worst case | at most 10 cycles | 9 | same |
 | Next-pointer round trip, banks 0 to 3 | 8 cycles, equal | 8, 8, 8, 8 | same |
-| Main clock at SS, tile, placed (estimate) | 1.0 GHz, WNS at least -50 ps | WNS -0.5 ps | `make place-tile`, runs/tile_placement.rst |
-| Main clock at SS, top, placed (estimate) | 1.0 GHz, WNS at least -50 ps | WNS -2.8 ps, TNS -3.3 ps | `make place-top`, runs/top_placement.rst |
-| Hold at SS and FF, after the clock tree | met | not run | |
-| Tile utilization | 54% | 53.94% | `scripts/check_floorplan.tcl` on the placed tile |
+| Coverage, lines and branches | at least 90% | tile 100% and 100%, top 98.8% and 97.8% | `signoff run ... --only coverage` |
+| Mutants caught, tile | 85% (all), 70% (control) | 83.3% (25 of 30), control 85% | `signoff run signoff/vqm_tile.toml` |
+| Mutants caught, top | 85% (all), 70% (control) | 86.7% (26 of 30), control 85% | `signoff run signoff/vqm_top.toml --only mutants` |
+| Tile setup at SS, extracted (estimate) | 1.0 GHz, slack at least 0 | WNS -14.2 ps (12 endpoints), ports -11.5 ps (6) | `signoff run signoff/vqm_tile.toml` |
+| Tile hold at SS and FF, extracted (estimate) | slack at least 0 | met | same |
+| Tile slew | Liberty's | 7 pins over 320 ps, worst 416 ps | same |
+| Tile static IR drop | 1% (its share of 3%) | VDD 1.26% | same |
+| Tile utilization | 54% at freeze | 53.94% placed, 54.53% routed | `make check-utilization` |
+| SLVT share, tile | at most 25% | 0% | `make check-slvt` |
 | Strip | 8:1, channels at most 10 um | 1,056.3 x 132.0 um, channels 4 to 6 um | `make floorplan-top` |
-| SLVT share, each level | at most 25% | 0% (LVT and RVT only) | synthesis summaries |
-| Top logic cells | at most 48,000 | 45,628 cells with buffers, about 41,400 without | `make synth-top`, runs/top_synthesis.rst |
-| Static IR drop, tile (estimate) | 1% | 0.53% VDD, 0.40% VSS at 429 rows | runs/tile_placement.rst |
-| Static IR drop, top (estimate) | 2% | 1.89% VDD, 1.84% VSS, first placement | `make ir-top`, runs/top_placement.rst |
-| Mutants caught, tile | 85% (all), 70% (control) | 83.3% (25 of 30), control 85% | `.ci/run` at `50f3d5c` |
-| Mutants caught, top | 85% (all), 70% (control) | 80.0% (24 of 30), control 95% | `.ci/run` at `50f3d5c` |
+| Top logic cells | at most 48,000 | 46,011 with buffers (synthesis) | `make synth-top` |
+| Top timing, IR, DRC, flat timing, budgets | as specified | not yet run on the routed top | |
 
-Open items stand in `signoff/pending`, each with its figure, and the open
+Open items stand in `signoff/pending`, each with its figure, and the later
 cases that the benches and models found are listed in
 `doc/design_review.rst`.
 
@@ -65,12 +67,17 @@ cases that the benches and models found are listed in
 
 ## Building
 
-    make place-tile THREADS=8     # tile: synthesis, floorplan, scan, grid, placement
-    make place-top THREADS=8      # top: synthesis, tile views, floorplan, scan, grid, pins, placement
-    make picture-tile             # runs/vqm_tile_place.png
+    make gds-tile THREADS=8       # tile: synthesis to GDS
+    make tile-views               # tile's abstract and timing models for the top
+    make gds-top THREADS=8        # top: synthesis to GDS, with the tile's views
+    make signoff THREADS=8        # both levels to GDS, sign-off runs and own checks
+    make handoff                  # GDS, netlists, SPEF, LEF, Liberty and SDC in build/handoff
+    make picture-tile picture-top # layout pictures in runs/
     make model                    # Murphi protocol models (outside CI)
 
 Runs repeat exactly at a fixed thread count. The build folder is `build/`.
+A stage is redone when the content of its committed inputs changes, not
+their dates.
 
 ## Tools
 
