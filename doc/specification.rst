@@ -597,7 +597,29 @@ clock-gate instance. The scan step connects each gate's test enable to
 removes about 7,000 cells of the 51,600 that the first revised synthesis
 gave.
 
-9.5 Crossings
+9.5 Clock trees
+---------------
+
+Each level's trees are built at SS with BUFx4, BUFx8 and BUFx12 (LVT), a
+BUFx12 root, and register clusters of at most 20 sinks within 40 um. The
+tree builder would give the SRAMs a tree of their own, clocked apart from
+the flip-flops, so their clock pins are taken off the net before the tree is
+built. Each SRAM then gets a BUFx12 at its clock pin, fed from the net two
+levels above the nearest register leaf, which puts it within the registers'
+spread of arrival. The tile's tree starts at its north-edge ``clk`` pin. On
+the first routed tile the registers and SRAMs arrive between 148 and 234 ps
+at SS (run record of the tile's first pass to GDS).
+
+In the top the four tiles are sinks of the top's tree. Their timing models
+carry the tile's own insertion delay (131 ps at SS at the clock pin,
+earliest), and the tree builder balances the tiles' registers, through that
+delay, with the top's. The outer tiles are reached through the north
+channel. ``ring_clk`` is built the same way. Clock gates are sinks of the
+tree above them and roots of the branch below, so a gate is clocked earlier
+than its flip-flops by the depth of its own branch, which shortens the time
+left to its enable.
+
+9.6 Crossings
 -------------
 
 Every crossing between the domains is a ring register's copy, carried by a
