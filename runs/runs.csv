@@ -17,3 +17,5 @@ tile_repair_scan_free,vqm_tile,repair,-119.0,-61747.0,9.5,,,,,tile_route.rst
 tile_repair,vqm_tile,repair,-5.7,-11.3,9.7,,,,,tile_route.rst
 tile_global_route,vqm_tile,global route,-15.4,-69.3,5.9,0,,,,tile_route.rst
 tile_route_first,vqm_tile,detailed route,-15.5,-75.9,-1.0,0,0,14318,20486,tile_route.rst
+top_place_frozen,vqm_top,detailed placement,-0.9,-0.9,26.2,,,,48145,top_route.rst
+top_repair_first,vqm_top,repair,-180.7,-18645.5,8.3,,,117382,67749,top_route.rst
