@@ -14,10 +14,15 @@ macros, in a strip eight times as long as it is tall.
 
 The design is **not signed off**. The RTL is frozen at `fe1b022`, with the
 tile's outline (die 218.16 x 122.04 um, core 217.08 x 120.96 um). The tile
-has been taken to GDS by `make gds-tile` and through a whole `signoff run`
-(runs/tile_route.rst); the top's first pass to GDS is under way with the
-tile's routed views. Every miss stands in `signoff/pending` with its figure.
-Figures that rest on the SRAMs' typical-only timing views are estimates.
+has been taken to GDS by `make gds-tile` and through a whole `signoff run`,
+which fails on setup (-14.2 ps), slew and VDD drop, with DRC, LVS, routing,
+gate-level simulation, equivalence, crossings and clocks passing
+(runs/tile_route.rst). The top has been placed again, given its clock trees
+and repaired against the tile's routed views, and its first pass stopped at
+global routing (runs/top_route.rst). Its whole `signoff run` therefore
+passes only the checks that need no layout. Every miss stands in
+`signoff/pending` with its figure. Figures that rest on the SRAMs'
+typical-only timing views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -26,7 +31,7 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | Next-pointer round trip, banks 0 to 3 | 8 cycles, equal | 8, 8, 8, 8 | same |
 | Coverage, lines and branches | at least 90% | tile 100% and 100%, top 98.8% and 97.8% | `signoff run ... --only coverage` |
 | Mutants caught, tile | 85% (all), 70% (control) | 83.3% (25 of 30), control 85% | `signoff run signoff/vqm_tile.toml` |
-| Mutants caught, top | 85% (all), 70% (control) | 86.7% (26 of 30), control 85% | `signoff run signoff/vqm_top.toml --only mutants` |
+| Mutants caught, top | 85% (all), 70% (control) | 86.7% (26 of 30), control 85% | `signoff run signoff/vqm_top.toml` |
 | Tile setup at SS, extracted (estimate) | 1.0 GHz, slack at least 0 | WNS -14.2 ps (12 endpoints), ports -11.5 ps (6) | `signoff run signoff/vqm_tile.toml` |
 | Tile hold at SS and FF, extracted (estimate) | slack at least 0 | met | same |
 | Tile slew | Liberty's | 7 pins over 320 ps, worst 416 ps | same |
@@ -35,7 +40,11 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | SLVT share, tile | at most 25% | 0% | `make check-slvt` |
 | Strip | 8:1, channels at most 10 um | 1,056.3 x 132.0 um, channels 4 to 6 um | `make floorplan-top` |
 | Top logic cells | at most 48,000 | 46,011 with buffers (synthesis) | `make synth-top` |
-| Top timing, IR, DRC, flat timing, budgets | as specified | not yet run on the routed top | |
+| Top setup at SS after the clock tree (estimate) | slack at least 0 | WNS -180.7 ps, TNS -18.6 ns, estimated wires | `make repair-top`, runs/top_route.rst |
+| Top routing, timing, IR, DRC, LVS | as specified | not run: the top is not routed | |
+| Flat timing and tile budgets | met in all four placements | not run on routed data | `make check-flat-timing check-tile-budgets` |
+| Scan shift, every chain | each chain's length and polarity | tile 8 of 8 (routed), top 56 of 56 (placed top, routed tile) | `make check-scan-shift-tile check-scan-shift-top` |
+| Control outputs after reset (four-state) | none unknown | tile 0 of 15 (routed), top 0 of 18 (RTL and placed netlist) | `make check-four-state-tile check-four-state-top` |
 
 Open items stand in `signoff/pending`, each with its figure, and the later
 cases that the benches and models found are listed in
@@ -50,7 +59,7 @@ cases that the benches and models found are listed in
 | `doc/design_review.rst` | Review findings, their fixes and the runs that cover them |
 | `doc/integration.rst` | Notes for the chip integrator |
 | `model/murphi/README.rst` | The protocol models, their sizes and results |
-| `runs/` | Table of runs (`runs.csv`) and a record of each run that decided something |
+| `runs/` | Table of runs (`runs.csv`), a record of each run that decided something, and the sign-off runs' figures (`signoff.csv`, written by `signoff run --record`) |
 
 ## Layout of the repository
 
