@@ -61,7 +61,17 @@ The chains were stitched by placement before the tree, so neighbours on a
 chain sit on branches clocked up to 250 ps apart. After repair the top has
 67,749 instances (taps included), and WNS -180.7 ps, TNS -18.6 ns.
 
-4 Next work
+4 Global routing
+================
+
+Global routing started at 14:40 from the repaired top (53.75% of the top
+region, 2,552 cells in the channels). Pin access took six minutes on eight
+threads, and FastRoute was still in its congestion iterations, on one thread,
+more than an hour later, when this record was written. Its result and
+congestion map are not read yet, so the cause is not known. The stage keeps a
+congested result as ``global_route_failed.odb`` and stops.
+
+5 Next work
 ===========
 
 The chains are to be stitched again after the tree, within each branch. The
