@@ -76,6 +76,13 @@ stopped and the first pass goes to GDS without it. The repair itself first
 failed on routed nets with RSZ-0074 (a tree from global routes), which an
 estimate from placement for the changed nets avoided.
 
+A detailed route of the routed tile with the routing stage's guides read
+back, and nothing changed, started from no marker at all. A second trial
+therefore read those guides ahead of the incremental global route, so that
+only the 677 changed nets would move. That pass was still in its congestion
+iterations after 15 minutes, on one thread, and was stopped. The ECO stage is
+kept with no round (``eco_rounds 0``) until it works.
+
 6 Figures
 =========
 
