@@ -19,4 +19,7 @@ set clock_macro_levels     2
 # ----------------------------------------------------------------------------
 set setup_margin           10
 set hold_margin            10
-set eco_rounds             1
+set repair_tns             100
+# The first ECO round's detailed route started from 324,407 markers on the
+# untouched wires, so the first pass takes the routed tile to GDS without it.
+set eco_rounds             0

@@ -32,7 +32,7 @@ set_false_path -setup -from [get_ports $scan_enable_port]
 estimate_parasitics -placement
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
 repair_timing -hold  -hold_margin  $hold_margin -allow_setup_violations
 detailed_placement
 optimize_mirroring

@@ -35,7 +35,7 @@ global_route_checked $top_dir/global_route_failed.odb \
 
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
 repair_timing -hold  -hold_margin  $hold_margin -allow_setup_violations
 
 global_route -start_incremental
