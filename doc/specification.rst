@@ -619,6 +619,10 @@ tree above them and roots of the branch below, so a gate is clocked earlier
 than its flip-flops by the depth of its own branch, which shortens the time
 left to its enable.
 
+The SDC sets no slew limit on clock paths. The sign-off command holds the
+slew at every clock pin at the typical corner to 60 ps, and the routed tile
+meets it (its clocks check).
+
 9.6 Crossings
 -------------
 
