@@ -66,10 +66,12 @@ chain sit on branches clocked up to 250 ps apart. After repair the top has
 
 Global routing started at 14:40 from the repaired top (53.75% of the top
 region, 2,552 cells in the channels). Pin access took six minutes on eight
-threads, and FastRoute was still in its congestion iterations, on one thread,
-more than an hour later, when this record was written. Its result and
-congestion map are not read yet, so the cause is not known. The stage keeps a
-congested result as ``global_route_failed.odb`` and stops.
+threads, and FastRoute was then in its congestion iterations, on one thread,
+for 1 h 50 min without printing a result. The run was stopped as not
+converging, so no congestion map was written and its cause is not known. The
+next run is to report congestion after fewer iterations (the stage keeps a
+congested result as ``global_route_failed.odb``), so that the map can be
+read.
 
 5 Next work
 ===========
