@@ -14,6 +14,53 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use $dont_use_cells
 
 # ============================================================================
+# Tile ties
+# ============================================================================
+
+# The outer tiles' unused lane inputs are tied, one tie cell a pin. Placed in
+# the top region, each tie net would have to cross an inner tile, where the
+# top has no horizontal layer, so every tie whose load is a tile pin leaves
+# the region and stands in the channel beside its pin.
+set block     [ord::get_db_block]
+set top_group [$block findGroup top_logic]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_pitch  [ord::microns_to_dbu $row_height]
+set core       [$block getCoreArea]
+set row_used   [dict create]
+set channel_ties 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE_TIEHIGH CORE_TIELOW}} continue
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load ne $iterm} { lappend loads $load }
+        }
+    }
+    if {[llength $loads] != 1 || ![[[lindex $loads 0] getInst] isBlock]} continue
+
+    set tile_box [[[lindex $loads 0] getInst] getBBox]
+    set pin_box  [[lindex $loads 0] getBBox]
+    set row [expr {([$pin_box yCenter] - [$core yMin]) / $row_pitch}]
+    set west [expr {[$pin_box xCenter] - [$tile_box xMin] < [$tile_box xMax] - [$pin_box xCenter]}]
+    dict incr row_used "$row $west"
+    set slot [dict get $row_used "$row $west"]
+    set offset [expr {($slot + 1) * [$master getWidth] + $site_width}]
+    if {$west} {
+        set x [expr {[$tile_box xMin] - $offset}]
+    } else {
+        set x [expr {[$tile_box xMax] + $offset - [$master getWidth]}]
+    }
+    set x [expr {$x / $site_width * $site_width}]
+    $top_group removeInst $inst
+    $inst setLocation $x [expr {[$core yMin] + $row * $row_pitch}]
+    $inst setPlacementStatus PLACED
+    incr channel_ties
+}
+utl::info FLW 32 "$channel_ties tile ties placed in the channels"
+
+# ============================================================================
 # Scan chains
 # ============================================================================
 
