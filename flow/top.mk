@@ -69,7 +69,7 @@ $(TOP_DIR)/5_global.odb: $(TOP_DIR)/4_pins.odb $(call sources,$(TOP_SDC) flow/to
 $(TOP_DIR)/6_place.odb: $(TOP_DIR)/5_global.odb $(call sources,$(TOP_SDC) flow/top/detail_place.tcl flow/scan/scan.tcl)
 	$(call run_top_stage,detail_place,$<)
 
-$(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_place.odb $(TILE_VIEWS) $(call sources,flow/top/cts.tcl flow/top/closure.tcl flow/common/clock_tree.tcl)
+$(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_place.odb $(TILE_VIEWS) $(call sources,flow/top/cts.tcl flow/top/closure.tcl flow/common/clock_tree.tcl flow/scan/scan.tcl)
 	$(call run_top_stage,cts,$<)
 
 $(TOP_DIR)/8_repair.odb: $(TOP_DIR)/7_cts.odb $(call sources,$(TOP_SDC) flow/top/repair.tcl flow/top/closure.tcl)

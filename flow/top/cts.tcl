@@ -5,6 +5,7 @@
 source flow/top/setup.tcl
 source flow/top/closure.tcl
 source flow/common/clock_tree.tcl
+source flow/scan/scan.tcl
 
 # The tree builder finds no layout for its balancing loads when several
 # corners are loaded, so the tree is built at SS alone and repaired after.
@@ -33,6 +34,12 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 attach_macro_clocks $detached $clock_macro_buffer $clock_macro_levels
+
+# ============================================================================
+# Scan chains by clock leaf
+# ============================================================================
+
+scan_restitch [top_scan_domains] $scan_chain_limit *first_stage* $top_dir/scan_chains.txt
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
