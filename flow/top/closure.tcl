@@ -20,7 +20,10 @@ set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t
 set clock_cluster_size     20
 set clock_cluster_diameter 40
 set clock_macro_buffer     BUFx12_ASAP7_75t_L
-set clock_macro_levels     2
+# An SRAM's buffer beside a leaf buffer: one level higher clocked the tail
+# SRAM 130 ps before the registers, which cost its address paths that much
+# setup and put hold buffers on them.
+set clock_macro_levels     1
 
 # ============================================================================
 # Repair and ECO
