@@ -278,10 +278,27 @@ module vqm_tb;
   longint  main_release_cycle = 0;
   bit      ports_open         = 0;
 
+  // The main reset ends at the fifth clk edge after rst_n rises (two
+  // synchronizer stages and three pipeline stages), and phase 0 is the cycle
+  // after it. The north dequeue port's ready then falls in phase 1. A release
+  // within 5% of an edge is not judged, since the edge may or may not count.
+  localparam int RELEASE_EDGES = 5;
+
+  int north_ready_residue = -1;
+
+  function automatic void expect_reset_phase();
+    real position = ($realtime - clk_period / 2.0) / clk_period;
+    position = position - $floor(position);
+    north_ready_residue = -1;
+    if (position > 0.05 && position < 0.95)
+      north_ready_residue = int'((cycle + RELEASE_EDGES + 1) % 4);
+  endfunction
+
   // The model follows a reset from the moment it is asserted
   task automatic assert_main_reset();
     rst_n = 1'b0;
     ports_open = 0;
+    north_ready_residue = -1;
     model.main_reset();
     forget_requests();
   endtask
@@ -290,6 +307,7 @@ module vqm_tb;
     rst_n              = 1'b1;
     main_release_time  = $realtime;
     main_release_cycle = cycle;
+    expect_reset_phase();
   endtask
 
   task automatic assert_ring_reset();
@@ -392,8 +410,17 @@ module vqm_tb;
       fail("ring_out_valid high during the ring reset");
 
   // ==========================================================================
-  // Phase relation of the two dequeue ports
+  // Dequeue port phases
   // ==========================================================================
+
+  always @(posedge clk) begin
+    if (rst_n && north_ready_residue >= 0 && u_deq_north.residue >= 0) begin
+      if (u_deq_north.residue != north_ready_residue)
+        fail($sformatf("north dequeue ready in cycles %0d mod 4 after the main reset, expected %0d from the release of rst_n at %0.2f ns",
+                       u_deq_north.residue, north_ready_residue, main_release_time));
+      north_ready_residue = -1;
+    end
+  end
 
   always @(posedge clk) begin
     if (rst_n && u_deq_north.residue >= 0 && u_deq_south.residue >= 0 &&

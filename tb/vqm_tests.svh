@@ -1286,15 +1286,20 @@
 
   // Reads offered from the first ring cycle after a ring reset: the first
   // five fall in the ring's reset window and are dropped, the sixth is the
-  // first access after the reset and is answered
+  // first access after the reset and is answered. The sixth may instead
+  // write RESERVE, which the main domain must then hold in place of the
+  // reset value that the node resends.
   int ring_probe_first = 0;
   int ring_probe_last  = 0;
 
-  function automatic void ring_probe_after_reset();
+  function automatic void ring_probe_after_reset(int unsigned reserve_value = 0);
     ring_probe_first = u_ring.post(COMMAND_READ, HOP_TOP, CONTROL, 0, 1);
     for (int i = 1; i < 5; i++)
       void'(u_ring.post(COMMAND_READ, HOP_TOP, CONTROL, 0));
-    ring_probe_last = u_ring.post(COMMAND_READ, HOP_TOP, CONTROL, 0);
+    if (reserve_value != 0)
+      ring_probe_last = u_ring.post(COMMAND_WRITE, HOP_TOP, RESERVE, reserve_value);
+    else
+      ring_probe_last = u_ring.post(COMMAND_READ, HOP_TOP, CONTROL, 0);
   endfunction
 
   task automatic check_ring_probe();
@@ -1312,7 +1317,8 @@
   endtask
 
   // Each reset alone, and both, at 40 ns in each cycle of a ring write's
-  // transfer to the main domain
+  // transfer to the main domain. After every other ring reset the first
+  // access is a write of RESERVE.
   task automatic reset_transfer();
     int unsigned value;
     bit          answered;
@@ -1355,7 +1361,7 @@
           dequeue(3, 200);
         end
         if (kind != 0)
-          ring_probe_after_reset();
+          ring_probe_after_reset((step % 2 == 1) ? 990 + (step + kind) % 8 : 0);
         #(40.0 - ($realtime - asserted_at));
         if (kind != 1)
           release_main_reset();
