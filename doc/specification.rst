@@ -605,8 +605,10 @@ BUFx12 root, and register clusters of at most 20 sinks within 40 um. The
 tree builder would give the SRAMs a tree of their own, clocked apart from
 the flip-flops, so their clock pins are taken off the net before the tree is
 built. Each SRAM then gets a BUFx12 at its clock pin, fed from the net two
-levels above the nearest register leaf, which puts it within the registers'
-spread of arrival. The tile's tree starts at its north-edge ``clk`` pin. On
+levels above the nearest register leaf in the tile and one level above it in
+the top, which puts it within the registers' spread of arrival. Fed two
+levels up, the top's tail SRAM was clocked 130 ps before the registers that
+drive its address. The tile's tree starts at its north-edge ``clk`` pin. On
 the first routed tile the registers and SRAMs arrive between 148 and 234 ps
 at SS (run record of the tile's first pass to GDS).
 
@@ -693,6 +695,11 @@ within the top region's span. The ring enters at the west end and leaves at
 the east end, and the clocks, resets, ring and scan nets go round the tiles
 in the north channel.
 
+The outer tiles' unused lane inputs (``fwd_in_`` on the inner edge and
+``ret_in_`` on the outer edge) are tied low. Each tie cell stands in the
+channel beside its pin, because the top has no horizontal signal layer over
+a tile and a tie in the top region would have to cross the inner tile.
+
 11 Tile port budgets
 ====================
 
@@ -736,7 +743,10 @@ tiles' M6 pins. The 3% static drop per rail is shared as 1% in the tile and
 
 Scan chains are made per clock domain after synthesis, at most 500
 flip-flops each, stitched by placement, and never end on a synchronizer's
-first stage. The chain count is fixed from the trial synthesis. Each tile
+first stage. In the top, where the tree's leaves are clocked up to 100 ps
+apart, the chains are stitched again once the tree is built. The flip-flops
+of each leaf follow each other, and the leaves are taken in order of place,
+so that only the steps from one leaf to the next can need hold buffers. The chain count is fixed from the trial synthesis. Each tile
 has 2,475 flip-flops in eight chains, seven on ``clk`` of at most 341 and one
 on ``ring_clk`` of 90. The top has 9,809 flip-flops in 24 chains, 21 on
 ``clk`` and three on ``ring_clk``, so ``scan_in`` and ``scan_out`` are 56 bits
