@@ -17,8 +17,13 @@ set clock_macro_levels     2
 # ----------------------------------------------------------------------------
 # Repair and ECO
 # ----------------------------------------------------------------------------
-set setup_margin           10
+# Setup at 10 ps of margin left 12 endpoints up to 14 ps short after
+# detailed routing, and ret_out ports 11.5 ps short of their budget.
+set setup_margin           30
 set hold_margin            10
+# Seven pins were up to 96 ps over the 320 ps slew limit after routing.
+set slew_margin            20
+set cap_margin             20
 set repair_tns             100
 # The first ECO round's detailed route started from 324,407 markers on the
 # untouched wires, so the first pass takes the routed tile to GDS without it.

@@ -35,7 +35,7 @@ global_route_checked $tile_dir/global_route_failed.odb \
 # Repair on routed wires
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
 repair_timing -hold  -hold_margin  $hold_margin -allow_setup_violations
 

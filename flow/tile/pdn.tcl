@@ -34,8 +34,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 # The SRAMs' supply pins are M4 bars across the macro, taken up by extra M5
 # straps over each macro for the 2.5 mW that a data SRAM draws.
+# The core straps stop at the grid's halo. With the placement halo there too,
+# the first rail above the SRAM row had no strap for 10 um and dropped 1.26%,
+# so the grid has no halo above and below the macros. The side halos keep
+# the straps clear of the SRAMs' pins.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-    -cells [list $data_sram_master $link_sram_master] -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -cells [list $data_sram_master $link_sram_master] -halo [list $macro_halo 0 $macro_halo 0]
 add_pdn_stripe  -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 1.000
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

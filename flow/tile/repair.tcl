@@ -31,7 +31,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 set_false_path -setup -from [get_ports $scan_enable_port]
 estimate_parasitics -placement
 
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
 repair_timing -hold  -hold_margin  $hold_margin -allow_setup_violations
 detailed_placement
