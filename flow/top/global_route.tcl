@@ -33,12 +33,14 @@ global_route_checked $top_dir/global_route_failed.odb \
 # Repair on routed wires
 # ============================================================================
 
+# The router tracks the nets that repair changes from here on, so that the
+# incremental pass reroutes them.
+global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
 repair_timing -hold  -hold_margin  $hold_margin -allow_setup_violations
 
-global_route -start_incremental
 join_top_region
 detailed_placement
 global_route_checked $top_dir/global_route_failed.odb \

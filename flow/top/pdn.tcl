@@ -50,10 +50,12 @@ add_pdn_connect -grid strip -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply pins are M4 bars across the macro. The strip's M5 pitch leaves
 # a narrow register file one strap a net, so each macro gets its own M5
-# straps at half that pitch.
+# straps at half that pitch. The grid has no halo above and below a macro,
+# so that the strip's straps reach the first rail beyond it (in the tile, a
+# rail left without them dropped 1.26%).
 define_pdn_grid -name srams -macro -voltage_domains CORE \
     -cells  $top_macros \
-    -halo   {1.0 1.0 1.0 1.0}
+    -halo   {1.0 0.0 1.0 0.0}
 add_pdn_stripe  -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
