@@ -34,13 +34,16 @@ global_route_checked $tile_dir/global_route_failed.odb \
 # ----------------------------------------------------------------------------
 # Repair on routed wires
 # ----------------------------------------------------------------------------
+# The router tracks the nets that repair changes from here on, so that the
+# incremental pass reroutes them. Started after the repair, it had kept the
+# old routes of split nets, and setup read 43 ps worse than before.
+global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
 repair_timing -hold  -hold_margin  $hold_margin -allow_setup_violations
 
 set_placement_padding -global -left 1 -right 1
-global_route -start_incremental
 detailed_placement
 global_route_checked $tile_dir/global_route_failed.odb \
     -end_incremental -congestion_report_file $tile_dir/congestion_repair.rpt

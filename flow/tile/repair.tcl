@@ -34,6 +34,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
 repair_timing -hold  -hold_margin  $hold_margin -allow_setup_violations
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring
 global_connect
