@@ -165,9 +165,9 @@ proc scan_report_chain {handle bit clock flops} {
                       [[lindex $flops 0] getName] [[lindex $flops end] getName]]
 }
 
-# The scan output port keeps its own net: the tie that drove it goes, and a
-# buffer from the last flop takes its place.
-proc scan_connect_chain {block flops bit buffer_master} {
+# Connects each flop's scan input to the scan port or the flop before it, and
+# returns the last flop's output net.
+proc scan_link {block flops bit} {
     set previous [[$block findBTerm scan_in\[$bit\]] getNet]
     foreach inst $flops {
         [$inst findITerm SI] connect $previous
@@ -177,6 +177,13 @@ proc scan_connect_chain {block flops bit buffer_master} {
             [$inst findITerm QN] connect $previous
         }
     }
+    return $previous
+}
+
+# The scan output port keeps its own net: the tie that drove it goes, and a
+# buffer from the last flop takes its place.
+proc scan_connect_chain {block flops bit buffer_master} {
+    set previous [scan_link $block $flops $bit]
 
     set out_bterm [$block findBTerm scan_out\[$bit\]]
     set out_net   [$out_bterm getNet]
@@ -259,16 +266,7 @@ proc scan_restitch {domains limit first_stage_pattern report} {
         }
         set ordered [scan_leaf_order [dict get $groups $clock] $band]
         foreach bit $bits flops [scan_cut $clock $ordered [llength $bits] $limit $first_stage_pattern] {
-            set previous [[$block findBTerm scan_in\[$bit\]] getNet]
-            foreach inst $flops {
-                [$inst findITerm SI] connect $previous
-                set previous [[$inst findITerm QN] getNet]
-                if {$previous eq "NULL"} {
-                    set previous [odb::dbNet_create $block [$inst getName]_scan_out]
-                    [$inst findITerm QN] connect $previous
-                }
-            }
-            [[$block findInst scan_out_buffer_$bit] findITerm A] connect $previous
+            [[$block findInst scan_out_buffer_$bit] findITerm A] connect [scan_link $block $flops $bit]
             scan_report_chain $handle $bit $clock $flops
             incr stitched [llength $flops]
         }
