@@ -45,9 +45,11 @@ hierarchy -check -top $design
 # The reset tree's pipelines, one for each sink, are equal functions that
 # synthesis would merge into one. Each is kept, so that the last stages of a
 # tile's pipelines can stand beside that tile.
-yosys proc
-setattr -set keep 1 w:u_reset.g_sink* %ci1 {t:$dff} %i
-select -assert-count 20 w:u_reset.g_sink* %ci1 {t:$dff} %i
+if {"rtl/vqm_reset_tree.sv" in [dict get $description files]} {
+    yosys proc
+    setattr -set keep 1 w:u_reset.g_sink* %ci1 {t:$dff} %i
+    select -assert-count 20 w:u_reset.g_sink* %ci1 {t:$dff} %i
+}
 
 # ----------------------------------------------------------------------------
 # Generic synthesis
