@@ -57,10 +57,9 @@ set_output_delay {*}$outside -min 0   [get_ports ret_out_*]
 # ----------------------------------------------------------------------------
 # clk: resets, ring status and scan
 # ----------------------------------------------------------------------------
-# The resets come from the top's reset pipelines, registered in clk. The
-# last stage of each pipeline stands beside the tile's pins.
+# The resets come from the top's reset pipelines, registered in clk.
 set main_resets [get_ports {rst ring_rst_main}]
-set_input_delay  {*}$outside -max 300 $main_resets
+set_input_delay  {*}$outside -max 600 $main_resets
 set_input_delay  {*}$outside -min 0   $main_resets
 set_output_delay {*}$outside -max 600 [get_ports ring_synced]
 set_output_delay {*}$outside -min 0   [get_ports ring_synced]
