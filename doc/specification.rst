@@ -570,6 +570,13 @@ have an asynchronous reset, and they are kept out of the scan chains. Every
 ready output is gated by the first stage's asynchronous reset, so none is
 high from the moment a reset is asserted.
 
+Synthesis keeps the pipelines apart, one for each sink, although they are
+equal functions. The last stages of each tile's pipelines stand in the north
+channel beside the tile's reset pins, so that the long way round the inner
+tiles lies between two of the top's registers. With one merged pipeline in
+the top region, the reset paths into the outer tiles were up to 208 ps short
+after the clock tree.
+
 Each reset must be held for 40 ns, four ``ring_clk`` periods. That is longer
 than the synchronizers (two cycles of their clock) and the reset pipelines
 (three cycles of ``clk``) need.
@@ -737,6 +744,9 @@ and the data SRAMs' M4 pins strapped from M5. The top adds an M8 and M9 mesh
 over the whole strip, fed at the bump sites, with vias through M7 to the
 tiles' M6 pins. The 3% static drop per rail is shared as 1% in the tile and
 2% in the top, at 2.5 mW for each data SRAM and 1 mW for each other macro.
+At both levels the SRAM grids have no halo above and below the macros, so
+that the core straps reach the first rail beyond each macro. In the first
+routed tile that rail had no strap for up to 10 um and dropped 1.26%.
 
 13 Scan
 =======
