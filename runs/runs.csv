@@ -19,3 +19,10 @@ tile_global_route,vqm_tile,global route,-15.4,-69.3,5.9,0,,,,tile_route.rst
 tile_route_first,vqm_tile,detailed route,-15.5,-75.9,-1.0,0,0,14318,20486,tile_route.rst
 top_place_frozen,vqm_top,detailed placement,-0.9,-0.9,26.2,,,,48145,top_route.rst
 top_repair_first,vqm_top,repair,-180.7,-18645.5,8.3,,,117382,67749,top_route.rst
+top_grt_first_diag,vqm_top,global route (3 iterations),,,,236889,,,,top_route.rst
+top_grt_ties_diag,vqm_top,global route (3 iterations),,,,14966,,,,top_route.rst
+top_repair_second,vqm_top,repair,-154.4,-20663.2,5.5,,,116855,60847,top_route.rst
+top_global_route_second,vqm_top,global route,-431.8,-154263.7,-77.7,0,,,,top_route.rst
+top_route_second,vqm_top,detailed route (stopped),,,,,19274,,,top_route.rst
+tile_route_second,vqm_tile,detailed route,-13.1,-64.5,5.5,0,0,14338,,tile_second_pass.rst
+tile_route_reset_300,vqm_tile,detailed route,0.0,0.0,-0.1,0,0,14299,,tile_second_pass.rst

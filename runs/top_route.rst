@@ -73,11 +73,113 @@ next run is to report congestion after fewer iterations (the stage keeps a
 congested result as ``global_route_failed.odb``), so that the map can be
 read.
 
-5 Next work
+5 Global routing diagnosed
+==========================
+
+The repaired database of the first pass was routed again with three
+congestion iterations and the tree's non-default rules taken off, so that a
+result came out (2 min 21 s). With the rules on, the router had disabled them
+one net at a time and started its iterations again after each, which is why
+the first run never ended::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: ring_clk
+    [INFO GRT-0102] Start extra iteration 1/3
+
+The overflow was 236,889, nearly all on the horizontal layers (M2 117,639,
+M4 68,412, M6 43,114) and 89% of it in gcells of no capacity, over the inner
+tiles. The top has no horizontal signal layer there. The nets were those of
+the outer tiles' tied lane inputs: synthesis gives each of the 734 tied pins
+of ``u_tile0`` and ``u_tile3`` (``fwd_in_*`` and ``ret_in_*``) a tie cell of
+its own, the floorplan had put those cells in the top region's group, and
+each tie net had to cross an inner tile::
+
+    net453: u_tile0/fwd_in_req_wdata[84]  u_tile0_453/L (TIELOx1, x = 448.8 um)
+
+Each tie cell whose load is a tile pin now leaves the region and stands in
+the channel beside its pin (1,123 cells). On the placed top, the same
+three-iteration run then overflows by 14,966, mostly on M6 in the north
+channel over tile 2, where the ring runs twice: from the top to tile 2's
+``ring_in`` pins at its east end, and from its ``ring_out`` pins at its west
+end to tile 3. The full stage (100 iterations) routes it without overflow.
+
+6 Second pass
+=============
+
+The second pass ran from placement with the ties in the channels, the scan
+chains stitched again by clock leaf after the tree, and each top SRAM's clock
+buffer fed beside a leaf buffer (``make gds-top THREADS=8``, with the tile's
+first-pass views).
+
+============================ ================== ==================
+Figure                       First pass         Second pass
+============================ ================== ==================
+Hold buffers after the tree  9,507              2,899
+Scan inputs failing hold     8,617              4,033
+Instances after repair       67,749             60,847
+WNS after repair (SS)        -180.7 ps          -154.4 ps
+TNS after repair             -18.6 ns           -20.7 ns
+Global route overflow        not finished       0
+WNS at global route          not reached        -431.8 ps
+Hold at global route         not reached        -77.7 ps
+============================ ================== ==================
+
+After repair the failing groups are paths from input ports to registers and
+macros inside the top region, led by ``s_enq_last`` to the tail SRAM's
+address (-160 ps), ``axi_rvalid`` and ``axi_wready`` into the overflow engine
+(-106 ps) and the dequeue ports' enables into their clock gates (-89 ps),
+and the reset paths into the outer tiles (-80 ps). At global route the reset
+paths led with -315 ps, because the single reset pipeline that synthesis had
+merged for all five sinks sits in the top region and its nets to the outer
+tiles took the north channel's detours.
+
+The stage also started the router's incremental mode only after its repair,
+so the nets that the repair split kept their old routes, and the figures at
+global route understate the routed result. The stage now starts it before
+the repair.
+
+Detailed routing of this database was stopped after 1 h 0 min, still in its
+first iteration (80% with 19,274 markers, eight threads shared with other
+runs), because it could not end in time for a sign-off run of the routed
+top. The top therefore has no GDS yet, and none of its layout checks ran.
+
+7 Reset stages beside the tiles
+===============================
+
+Synthesis had merged the reset tree's five equal pipelines into one, which
+sits in the top region. Its last stage drove the outer tiles' reset pins
+from 340 um away, and those nets took the north channel. The pipelines are
+now kept apart, and the last stages of each tile's pipelines, with the gates
+between them and the pin, are placed beside the tile's reset pins (49 cells).
+The worst reset path into each tile, after the tree and ``repair_design`` at
+SS, is given below. The first column uses the tile's first-pass views and
+the second its second-pass views, whose setup arcs at ``rst`` differ by
+less than 1 ps (139.8 and 140.3 ps).
+
+=================== =============== ===============
+Tile pin            One pipeline    Stages beside
+=================== =============== ===============
+``u_tile0/rst``     -208.2 ps       +173.4 ps
+``u_tile1/rst``     +110.3 ps       +297.9 ps
+``u_tile2/rst``     +100.8 ps       +352.2 ps
+``u_tile3/rst``     -198.5 ps       +79.3 ps
+=================== =============== ===============
+
+The stage beside tile 3 is clocked at 890 ps, 200 ps after the top's
+register mean, because the register tree reaches it through 400 um of wire
+buffers, and before repair its output also drove the long scan step back to
+the top region (93 fF, 1,045 ps slew). It is the worst of the four for that
+reason. Its clock is to come from the branch that feeds the tile's own clock
+pin. This placement has been taken to the clock tree only.
+
+8 Next work
 ===========
 
-The chains are to be stitched again after the tree, within each branch. The
-gated registers whose enable comes from a port need their gate at the
-leaves, or the enable registered. The tile's port budgets and the top's tree
-are to be set together, since the flat timing shows how much of each budget
-the other side uses.
+The top is to be routed with the stages beside the tiles and the fixed
+incremental global route, and then signed off without the DRC check until
+the rest passes. The gated registers whose enable comes from a port need
+their gate at the leaves, or the enable registered. The input ports that
+reach the tail SRAM's address and the overflow engine in one cycle
+(``s_enq_last``, ``axi_rvalid``, ``axi_wready``) leave too little of the
+cycle after their 450 to 500 ps budgets, and need a register at the port.
+The ring crosses the north channel twice east of the top region, because
+the mirrored tiles have ``ring_in`` at their outer end.
