@@ -13,38 +13,53 @@ macros, in a strip eight times as long as it is tall.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at `fe1b022`, with the
-tile's outline (die 218.16 x 122.04 um, core 217.08 x 120.96 um). The tile
-has been taken to GDS by `make gds-tile` and through a whole `signoff run`,
-which fails on setup (-14.2 ps), slew and VDD drop, with DRC, LVS, routing,
-gate-level simulation, equivalence, crossings and clocks passing
-(runs/tile_route.rst). The top has been placed again, given its clock trees
-and repaired against the tile's routed views, and its first pass stopped at
-global routing (runs/top_route.rst). Its whole `signoff run` therefore
-passes only the checks that need no layout. Every miss stands in
-`signoff/pending` with its figure. Figures that rest on the SRAMs'
-typical-only timing views are estimates.
+tile's outline (die 218.16 x 122.04 um, core 217.08 x 120.96 um).
+
+The tile has been taken to GDS four times (runs/tile_route.rst,
+runs/tile_second_pass.rst). The fourth pass gives SIGNOFF OPEN in a whole
+`signoff run`: 25 checks pass, DRC, LVS, IR, slew, hold, equivalence and
+gate-level simulation among them, and two stay open under their pending rows.
+Setup misses by 2.2 ps on one endpoint and by 5.1 ps on two output ports, and
+the bench catches 25 of 30 mutants, one short of the 85% bar. The five survivors act on
+nothing that a port shows within the specified reset length, as set out in
+`signoff/pending`.
+
+The top was placed with the outer tiles' tie cells in the channels, which
+made its global routing converge (overflow 0, from 236,889 in a short
+diagnostic run), given its clock trees with the scan chains stitched again by
+clock leaf (2,899 hold buffers, from 9,507), and routed globally
+(runs/top_route.rst). Its detailed routing was stopped in its first
+iteration, so the top has no GDS and none of its layout checks ran. Its
+setup misses by 154 ps after repair, mostly on paths from input ports. The
+reset pipelines are now kept apart and their last stages placed beside the
+tiles, which turned the reset paths into the outer tiles from -208 ps to
++79 ps or better at the clock tree. That change has not yet been routed.
+
+Every miss stands in `signoff/pending` with its figure. Figures that rest on
+the SRAMs' typical-only timing views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | at least 3.99 beats/cycle | 4.00 | `signoff run signoff/vqm_tile.toml` (bench), this commit |
+| Sustained throughput | at least 3.99 beats/cycle | 4.00 | `signoff run signoff/vqm_tile.toml` (bench) |
 | Read latency, worst case | at most 10 cycles | 9 | same |
 | Next-pointer round trip, banks 0 to 3 | 8 cycles, equal | 8, 8, 8, 8 | same |
-| Coverage, lines and branches | at least 90% | tile 100% and 100%, top 98.8% and 97.8% | `signoff run ... --only coverage` |
-| Mutants caught, tile | 85% (all), 70% (control) | 83.3% (25 of 30), control 85% | `signoff run signoff/vqm_tile.toml` |
-| Mutants caught, top | 85% (all), 70% (control) | 86.7% (26 of 30), control 85% | `signoff run signoff/vqm_top.toml` |
-| Tile setup at SS, extracted (estimate) | 1.0 GHz, slack at least 0 | WNS -14.2 ps (12 endpoints), ports -11.5 ps (6) | `signoff run signoff/vqm_tile.toml` |
-| Tile hold at SS and FF, extracted (estimate) | slack at least 0 | met | same |
-| Tile slew | Liberty's | 7 pins over 320 ps, worst 416 ps | same |
-| Tile static IR drop | 1% (its share of 3%) | VDD 1.26% | same |
-| Tile utilization | 54% at freeze | 53.94% placed, 54.53% routed | `make check-utilization` |
-| SLVT share, tile | at most 25% | 0% | `make check-slvt` |
+| Coverage, lines and branches | at least 90% | tile 100% and 100%, top 98.8% and 97.8% | `signoff run ... --only lock,design,bench,coverage,mutants` |
+| Mutants caught, tile | 85% (all), 70% (control) | 83.3% (25 of 30), control 85% | same, three attempts, survivors argued in `signoff/pending` |
+| Mutants caught, top | 85% (all), 70% (control) | 90% (27 of 30), control 85% | same |
+| Tile setup at SS, extracted (estimate) | 1.0 GHz, slack at least 0 | WNS -2.2 ps (1 endpoint), ports -5.1 ps (2) | `signoff run signoff/vqm_tile.toml`, fourth pass |
+| Tile hold at SS and FF, extracted (estimate) | slack at least 0 | +8.2 ps | same |
+| Tile slew, capacitance, DRC, LVS | as specified | pass | same |
+| Tile static IR drop | 1% (its share of 3%) | VDD 0.41%, VSS 0.39% | same |
+| Tile utilization | 54% at freeze | 53.94% placed, 54.60% routed (fourth pass) | `make check-utilization` |
+| SLVT share, tile | at most 25% | 0% (fourth pass) | `make check-slvt` |
 | Strip | 8:1, channels at most 10 um | 1,056.3 x 132.0 um, channels 4 to 6 um | `make floorplan-top` |
 | Top logic cells | at most 48,000 | 46,011 with buffers (synthesis) | `make synth-top` |
-| Top setup at SS after the clock tree (estimate) | slack at least 0 | WNS -180.7 ps, TNS -18.6 ns, estimated wires | `make repair-top`, runs/top_route.rst |
-| Top routing, timing, IR, DRC, LVS | as specified | not run: the top is not routed | |
+| Top setup at SS after repair (estimate) | slack at least 0 | WNS -154.4 ps, TNS -20.7 ns, estimated wires | `make repair-top`, runs/top_route.rst |
+| Top global routing | no overflow | 0 | `make global-route-top`, runs/top_route.rst |
+| Top detailed routing, timing, IR, DRC, LVS | as specified | not run: detailed routing stopped | |
 | Flat timing and tile budgets | met in all four placements | not run on routed data | `make check-flat-timing check-tile-budgets` |
-| Scan shift, every chain | each chain's length and polarity | tile 8 of 8 (routed), top 56 of 56 (placed top, routed tile) | `make check-scan-shift-tile check-scan-shift-top` |
-| Control outputs after reset (four-state) | none unknown | tile 0 of 15 (routed), top 0 of 18 (RTL and placed netlist) | `make check-four-state-tile check-four-state-top` |
+| Scan shift, every chain | each chain's length and polarity | tile 8 of 8 (fourth routed tile), top 56 of 56 (placed top, first pass) | `make check-scan-shift-tile check-scan-shift-top` |
+| Control outputs after reset (four-state) | none unknown | tile 0 of 15 (fourth routed tile), top 0 of 18 (RTL and placed netlist) | `make check-four-state-tile check-four-state-top` |
 
 Open items stand in `signoff/pending`, each with its figure, and the later
 cases that the benches and models found are listed in
