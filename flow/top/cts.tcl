@@ -36,6 +36,29 @@ clock_tree_synthesis \
 attach_macro_clocks $detached $clock_macro_buffer $clock_macro_levels
 
 # ============================================================================
+# Tile reset stages
+# ============================================================================
+
+# The register beside each tile's reset pin is clocked from the net of the
+# tile's own clock pin. On the register tree it sat at the end of a channel
+# branch, up to 390 ps after the tile's registers, and its path into the
+# tile failed setup by 288 ps. Hold into the tile is left to the repair.
+set block [ord::get_db_block]
+set moved_clocks 0
+foreach tile [$block getInsts] {
+    if {![$tile isBlock] || [[$tile getMaster] getName] ne "vqm_tile"} continue
+    foreach pin $tile_reset_pins {
+        set stage [lindex [tile_reset_stage $tile $pin 0] end]
+        set clock_iterm [$stage findITerm CLK]
+        set port [clock_source_port [$clock_iterm getNet]]
+        $clock_iterm disconnect
+        $clock_iterm connect [[$tile findITerm $port] getNet]
+        incr moved_clocks
+    }
+}
+utl::info FLW 37 "$moved_clocks tile reset stages clocked from the tiles' clock pins"
+
+# ============================================================================
 # Scan chains by clock leaf
 # ============================================================================
 

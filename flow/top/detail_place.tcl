@@ -72,31 +72,9 @@ set channel_y [expr {[$core yMax] - $row_pitch}]
 set moved_stages 0
 foreach tile [$block getInsts] {
     if {![$tile isBlock] || [[$tile getMaster] getName] ne "vqm_tile"} continue
-    foreach pin {rst ring_rst_main ring_rst rst_ring} {
-        set iterm [$tile findITerm $pin]
-        set x [[$iterm getBBox] xCenter]
-        set driver [[$iterm getNet] getFirstOutput]
-        set cells {}
-        while {$driver ne "NULL"} {
-            set inst [$driver getInst]
-            lappend cells $inst
-            set loads [llength [lsearch -all -inline -not [[$driver getNet] getITerms] $driver]]
-            if {$loads != 1} {
-                utl::error FLW 36 "[$inst getName] drives [$tile getName]/$pin and $loads loads in all, so it cannot move to the tile"
-            }
-            if {[[$inst getMaster] isSequential]} break
-            set inputs [lmap input [$inst getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set input } else { continue }
-            }]
-            if {[llength $inputs] != 1} {
-                utl::error FLW 33 "[$tile getName]/$pin is driven through [$inst getName], not a buffer or a register"
-            }
-            set driver [[[lindex $inputs 0] getNet] getFirstOutput]
-        }
-        if {![[[lindex $cells end] getMaster] isSequential]} {
-            utl::error FLW 34 "no reset stage drives [$tile getName]/$pin"
-        }
-        foreach inst $cells {
+    foreach pin $tile_reset_pins {
+        set x [[[$tile findITerm $pin] getBBox] xCenter]
+        foreach inst [tile_reset_stage $tile $pin] {
             $top_group removeInst $inst
             $inst setLocation [expr {$x / $site_width * $site_width}] $channel_y
             $inst setPlacementStatus PLACED

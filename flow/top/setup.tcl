@@ -103,3 +103,53 @@ proc join_top_region {} {
     }
     utl::info FLW 30 "$joined new cells joined the top region"
 }
+
+# ============================================================================
+# Tile reset stages
+# ============================================================================
+
+set tile_reset_pins {rst ring_rst_main ring_rst rst_ring}
+
+# The cells from a tile's reset pin back to the register that drives it,
+# pin side first and the register last. With exclusive set, each of them
+# must drive nothing else but a scan input.
+proc tile_reset_stage {tile pin {exclusive 1}} {
+    set driver [[[$tile findITerm $pin] getNet] getFirstOutput]
+    set cells {}
+    while {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        lappend cells $inst
+        set loads 0
+        foreach load [[$driver getNet] getITerms] {
+            if {$load ne $driver && [[$load getMTerm] getName] ne "SI"} {
+                incr loads
+            }
+        }
+        if {$exclusive && $loads != 1} {
+            utl::error FLW 36 "[$inst getName] drives [$tile getName]/$pin and $loads loads in all, so it cannot move to the tile"
+        }
+        if {[[$inst getMaster] isSequential]} break
+        set inputs [lmap input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set input } else { continue }
+        }]
+        if {[llength $inputs] != 1} {
+            utl::error FLW 33 "[$tile getName]/$pin is driven through [$inst getName], not a buffer or a register"
+        }
+        set driver [[[lindex $inputs 0] getNet] getFirstOutput]
+    }
+    if {![[[lindex $cells end] getMaster] isSequential]} {
+        utl::error FLW 34 "no reset stage drives [$tile getName]/$pin"
+    }
+    return $cells
+}
+
+# The clock port at the root of a tree net.
+proc clock_source_port {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set net [net_driver_input $net]
+        if {$net eq {}} {
+            utl::error FLW 38 "clock net has no port at its root"
+        }
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
