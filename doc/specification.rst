@@ -575,7 +575,10 @@ equal functions. The last stages of each tile's pipelines stand in the north
 channel beside the tile's reset pins, so that the long way round the inner
 tiles lies between two of the top's registers. With one merged pipeline in
 the top region, the reset paths into the outer tiles were up to 208 ps short
-after the clock tree.
+after the clock tree. The register that drives each tile's reset pin is
+clocked from the net of that tile's own clock pin, because on the top's
+register tree it stood at the end of a channel branch, up to 390 ps after the
+tile's registers, and its path into tile 3 was 288 ps short.
 
 Each reset must be held for 40 ns, four ``ring_clk`` periods. That is longer
 than the synchronizers (two cycles of their clock) and the reset pipelines
