@@ -55,7 +55,10 @@ $(TILE_DIR)/10_eco.odb: $(TILE_DIR)/9_route.odb $(call sources,$(TILE_SDC) flow/
 $(TILE_DIR)/final.odb: $(TILE_DIR)/10_eco.odb $(call sources,$(TILE_SDC) flow/tile/finish.tcl flow/tile/closure.tcl)
 	$(call run_tile_stage,finish,$<)
 
+# The finish stage writes these with the database. The empty recipe makes
+# make read their new dates, so that the GDS is streamed again.
 $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.spef: $(TILE_DIR)/final.odb
+	@test -f $@
 
 floorplan-tile:    $(TILE_DIR)/1_floorplan.odb
 scan-tile:         $(TILE_DIR)/2_scan.odb

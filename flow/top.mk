@@ -87,7 +87,10 @@ $(TOP_DIR)/11_eco.odb: $(TOP_DIR)/10_route.odb $(call sources,$(TOP_SDC) flow/to
 $(TOP_DIR)/final.odb: $(TOP_DIR)/11_eco.odb $(call sources,$(TOP_SDC) flow/top/finish.tcl flow/top/closure.tcl)
 	$(call run_top_stage,finish,$<)
 
+# The finish stage writes these with the database. The empty recipe makes
+# make read their new dates, so that the GDS is streamed again.
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
+	@test -f $@
 
 # The tile's own GDS fills its abstract.
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TILE_DIR)/final.gds $(call sources,scripts/stream_gds.py)
