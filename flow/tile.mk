@@ -49,7 +49,7 @@ $(TILE_DIR)/8_global_route.odb: $(TILE_DIR)/7_repair.odb $(call sources,$(TILE_S
 $(TILE_DIR)/9_route.odb: $(TILE_DIR)/8_global_route.odb $(call sources,flow/tile/detail_route.tcl flow/tile/closure.tcl)
 	$(call run_tile_stage,detail_route,$<)
 
-$(TILE_DIR)/10_eco.odb: $(TILE_DIR)/9_route.odb $(call sources,$(TILE_SDC) flow/tile/eco.tcl flow/tile/closure.tcl flow/common/eco.tcl)
+$(TILE_DIR)/10_eco.odb: $(TILE_DIR)/9_route.odb $(call sources,$(TILE_SDC) flow/tile/eco.tcl flow/tile/closure.tcl flow/common/eco.tcl flow/common/extract.tcl)
 	$(call run_tile_stage,eco,$<)
 
 $(TILE_DIR)/final.odb: $(TILE_DIR)/10_eco.odb $(call sources,$(TILE_SDC) flow/tile/finish.tcl flow/tile/closure.tcl)

@@ -25,7 +25,7 @@ set_dont_use $dont_use_cells
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     eco_round $rcx_rules [list $setup_margin $hold_margin] \
-        $top_dir/eco_$round.spef {SS FF} $top_dir/eco_drc_$round.rpt join_top_region
+        $top_dir/eco_$round.spef {SS FF} $top_dir/eco_drc_$round.rpt {} join_top_region
 }
 
 check_placement -verbose
