@@ -5,16 +5,16 @@ vqm_tile,bench_next_pointer_cycles_bank1,8
 vqm_tile,bench_next_pointer_cycles_bank2,8
 vqm_tile,bench_next_pointer_cycles_bank3,8
 vqm_tile,bench_read_latency_cycles,9
-vqm_tile,cell_area_um2,2628.77
+vqm_tile,cell_area_um2,2629.56
 vqm_tile,core_area_um2,26258
 vqm_tile,die_area_um2,26624.2
 vqm_tile,excepted_endpoints,128
 vqm_tile,exceptions,11
-vqm_tile,hold_slack_ns,0.008184
+vqm_tile,hold_slack_ns,0.008553
 vqm_tile,max_delays_ns,11
 vqm_tile,period_ns,1
-vqm_tile,power_mw,54.9234
-vqm_tile,setup_slack_ns,-0.00508
+vqm_tile,power_mw,54.9209
+vqm_tile,setup_slack_ns,0.003238
 vqm_tile,synth_cells,17625
 vqm_tile,timed_endpoints,13394
-vqm_tile,wire_length_um,285233
+vqm_tile,wire_length_um,285240

@@ -97,15 +97,43 @@ The first iteration of the fixed round ended with these markers::
     Short                0     73      2     51      0     27      0      8      2      4
     Recheck              0     71      0     30      0      3      0      5      0      2
 
-6 Open items
+6 Result
+========
+
+The round's detailed route ended its fourth iteration with 0 violations. The
+finish stage and the GDS followed (``make gds-tile THREADS=4``), and the
+whole sign-off run (``signoff run signoff/vqm_tile.toml -j 6 --record``)
+gives SIGNOFF OPEN, with 26 checks passing and only the mutants open under
+their pending row::
+
+    PASS  slack        36 of 36 items passed, 231 s
+    PASS  drc          3 of 3 items passed, 1281 s
+    OPEN  mutants      1 of 2 items passed, 1362 s
+    SIGNOFF OPEN vqm_tile (not signed off): 26 passed; open: mutants
+
+The sign-off figures before and after the round are compared below.
+
+========================= ======================= =======================
+Figure                    Fourth pass             Fourth pass and ECO
+========================= ======================= =======================
+Setup at SS, worst        -5.1 ps (2 ports)       +3.2 ps
+Hold, worst               +8.2 ps                 +8.6 ps
+Cell area                 2,628.8 um2             2,629.6 um2
+Checks passing            25                      26
+========================= ======================= =======================
+
+The first run of LVS after the round failed, because make had kept the old
+GDS: the final DEF had no recipe of its own, so make did not read its new
+date after the finish stage. The rule now has one, and the GDS is streamed
+after every finish stage.
+
+7 Open items
 ============
 
-The route's later iterations, the finish stage, the GDS and the sign-off
-run (``signoff run signoff/vqm_tile.toml --only
-slack,electrical,routing,antenna,drc,lvs -j 4``) had not been run when this
-record was written, so neither the marker count at the end of the round nor
-the sign-off slack is known yet. The first iteration visits every worker
-even in the router's incremental mode, so a round costs about 16 minutes on
-four threads however small it is. The closure settings still hold
-``eco_rounds 0``, which the tile's ECO script overrides, because the clock
-tree and routing stages depend on that file. The top's round was not run.
+The first iteration visits every worker even in the router's incremental
+mode, so a round costs about 16 minutes on four threads however small it
+is. The closure settings still hold ``eco_rounds 0``, which the tile's ECO
+script overrides, because the clock tree and routing stages depend on that
+file. The top's round was not run. The effect of the 34 larger registers on
+the clock leaves was not measured apart, beyond the sign-off clocks check,
+which passes.
