@@ -206,20 +206,23 @@ module vqm_dequeue_port #(
 
   assign buffer_used_next = buffer_used + 4'(store ? 1 : 0) - 4'((buffered && deq_ready) ? 1 : 0);
 
+  // Every arriving beat is written at the write pointer, which advances only
+  // when the beat is stored, so deq_ready at the pins reaches no entry's
+  // enable. The credits keep that entry free whenever a beat arrives.
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 0; i < DEPTH; i++) begin
         buffer_last[i]  <= 1'b0;
         buffer_empty[i] <= 1'b0;
       end
-    end else if (store) begin
+    end else if (arrive) begin
       buffer_last[buffer_write]  <= arrive_last;
       buffer_empty[buffer_write] <= arrive_empty;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (store) begin
+    if (arrive) begin
       buffer_data[buffer_write] <= arrive_data;
     end
   end
