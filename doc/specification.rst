@@ -152,8 +152,9 @@ Dequeue ports (2)    Request register, head lookup, beat requests, return
 Queue manager        Queue valid bits, head and tail stores, loop table,
                      commits
 Free list            Fresh counter and FIFO in two 128x64 1R1W SRAMs
-Overflow engine      Candidates, walk, copy-out, relink, refill, AXI4 master,
-                     segment table and segment SRAM
+Overflow engine      Candidates, walk, copy-out, relink, refill, AXI4 master
+                     with register slices on W and R, segment table and
+                     segment SRAM
 Alignment registers  One stage each way on the inner banks' lanes
 Reset tree           Reset synchronizers and equal reset pipelines to the tiles
 Ring node            Ring register stage and the top's registers
@@ -476,7 +477,8 @@ It then clears every skip mark.
 The lead must cover the refills that can be due together, in any order of
 service. Refills run one at a time. With 200 cycles of AXI4 read latency, one
 refill takes the latency, 129 beats of read data and up to four cycles of
-slot alignment for each of its sixteen blocks, about 400 cycles in all. Two
+slot alignment for each of its sixteen blocks, about 400 cycles in all,
+including the one cycle that the register slice on R adds. Two
 queues streamed by the two dequeue ports can reach their leads together
 while a third refill is in progress, so the last of them ends up to
 3 x 400 = 1,200 cycles after its segment fell due. That is 150 blocks of a
