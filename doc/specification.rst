@@ -69,7 +69,9 @@ bank, one age command on any bank, one push to the free list and one pop
 from it. The overflow engine uses a resource in any cycle in which its owner
 does not, at lower priority. The head SRAM is written in phases 0 and 3, and
 in phases 1 and 2 when the owning dequeue port does not read it. The tail
-SRAM is written in any cycle in which the owning port does not read it.
+SRAM is written in any cycle in which the owning port does not read it, and
+for an enqueue port also has no chance of a last beat at its pins (section
+6.5).
 
 The grants to the overflow engine are listed below.
 
@@ -85,9 +87,11 @@ Free-list push/pop A cycle in which the owner does not use it
 Descriptor read    Head and tail words and the valid bit in one cycle in
                    which neither SRAM is read or written by a port, both
                    write buffers are empty and no loop of the queue is in
-                   flight; in phases 2 and 3 also not while the enqueue port
-                   of the next management cycle holds an append, has a last
-                   beat buffered or has its ready high
+                   flight; in phases 0 and 1 also not while the dequeue port
+                   whose read falls in the next cycle has its ready high,
+                   and in phases 2 and 3 not while the enqueue port of the
+                   next management cycle holds an append, has a last beat
+                   buffered or has its ready high
 ================== ==========================================================
 
 3.3 Engine slot sequences
@@ -345,7 +349,21 @@ more than twelve cycles beyond its normal latency.
 Each descriptor SRAM has a write buffer of four entries. Entries are written
 to the SRAM in order in its write cycles, and a read takes the youngest
 matching entry in place of the SRAM's word. Two entries are always kept free
-for loop updates, which cannot wait.
+for loop updates, which cannot wait. The buffer is searched in the cycle in
+which the read is set up, against its entries and that cycle's new words,
+and the result is registered, so only the final select follows the SRAM
+output.
+
+A read that is known from flip-flops (a waiting request, a held append or a
+buffered last beat) sets the SRAM address for its cycle. A last beat taken
+at an enqueue port's pins in the cycle before its management cycle can
+append in that cycle only if it is written there, that is if the skid
+buffer drains and the beat's bank owns the management cycle's slot. The
+tail read is made only then, and that chance, known from flip-flops, sets
+the address and keeps the tail SRAM from being written in that cycle,
+whether or not the beat comes. A request taken at a dequeue port's pins
+enters at the last select of the address and the enable, and takes the
+cycle from a write.
 
 The north enqueue port reads the tail SRAM in phase 2 and commits in phase 3,
 the cycle of the south port's read. When one tail buffer entry is free and the
@@ -601,8 +619,13 @@ as the previous word has been taken.
 Synthesis puts an integrated clock gate (ICG) in place of the hold muxes of
 every group of at least 16 flip-flops that share one enable, such as the
 entries of the skid, return and engine buffers. The RTL therefore holds no
-clock-gate instance. The scan step connects each gate's test enable to
-``scan_en``, so that every flip-flop is clocked in shift. In the top this
+clock-gate instance. A gate is clocked 130 to 220 ps ahead of its
+flip-flops, so no such enable depends on an input port: the return buffer
+writes every arriving beat at its write pointer, which ``deq_ready`` only
+advances, the descriptor write buffers move only a pointer at a drain, and
+the AXI4 slices load their free entry whenever ready is high. The scan step
+connects each gate's test enable to ``scan_en``, so that every flip-flop is
+clocked in shift. In the top this
 removes about 7,000 cells of the 51,600 that the first revised synthesis
 gave.
 

@@ -22,6 +22,7 @@ module vqm_dequeue_port #(
 
   // Head read and decision
   output logic         head_read,
+  output logic         head_read_slot,
   output logic         head_read_held,
   output logic [7:0]   head_read_queue,
   output logic         decide,
@@ -67,8 +68,10 @@ module vqm_dequeue_port #(
   assign settled = decide & (issue | empty);
 
   // The head SRAM takes the queue straight from the pins, or from the
-  // request register while a request waits.
+  // request register while a request waits. The slot, in which the pins
+  // can add a read, is known from flip-flops.
   assign head_read       = (phase == READY_PHASE) & (request | accept);
+  assign head_read_slot  = (phase == READY_PHASE) & (request | deq_req_ready);
   assign head_read_held  = (phase == READY_PHASE) & request;
   assign head_read_queue = request ? request_queue : deq_req_queue;
   assign decide          = (phase == MANAGEMENT_PHASE) & request;

@@ -9,7 +9,9 @@ module vqm_descriptor_store #(
   input  logic             rst,
 
   // Access at the next edge
-  input  logic             read,
+  input  logic             read_select,
+  input  logic             read_enable,
+  input  logic             read_late,
   input  logic [7:0]       read_queue,
 
   // Word of the read, in the cycle after it
@@ -31,82 +33,53 @@ module vqm_descriptor_store #(
   localparam int ENTRIES = 4;
 
   // ==========================================================================
-  // Write buffer, oldest entry first
+  // Write buffer, a ring from the oldest entry on
   // ==========================================================================
 
+  // New words go in behind the entries held, the second behind the first.
+  // A drain only moves the oldest pointer, so the place of a new word does
+  // not depend on the drain, and no entry's enable waits for the pins.
   logic [7:0]       entry_queue [ENTRIES];
   logic [WIDTH-1:0] entry_word  [ENTRIES];
+  logic [1:0]       oldest;
   logic [2:0]       used;
+  logic [1:0]       place_a;
+  logic [1:0]       place_b;
   logic             drain;
 
-  assign drain        = ~read & (used != 3'd0);
+  assign place_a      = oldest + 2'(used);
+  assign place_b      = place_a + 2'(push_a_valid ? 1 : 0);
   assign free_entries = 3'(ENTRIES) - used;
   assign buffer_empty = (used == 3'd0);
 
-  // New words go behind the entries that stay, the second behind the first.
-  // The read and the first push are decided late in the cycle, so the next
-  // entries are formed for each of their four outcomes and picked at the end.
-  localparam int OUTCOMES = 4;
-
-  logic [7:0]       next_queue [ENTRIES];
-  logic [WIDTH-1:0] next_word  [ENTRIES];
-  logic [2:0]       next_used;
-  logic [7:0]       case_queue [OUTCOMES][ENTRIES];
-  logic [WIDTH-1:0] case_word  [OUTCOMES][ENTRIES];
-  logic [2:0]       case_used  [OUTCOMES];
-  logic             case_drain [OUTCOMES];
-  logic             case_push  [OUTCOMES];
-  logic [2:0]       case_stay  [OUTCOMES];
-  logic [2:0]       case_place [OUTCOMES];
-  logic [1:0]       outcome;
-
-  always_comb begin
-    for (int c = 0; c < OUTCOMES; c++) begin
-      case_drain[c] = (c % 2 == 1) & (used != 3'd0);
-      case_push[c]  = (c / 2 == 1);
-      case_stay[c]  = used - 3'(case_drain[c] ? 1 : 0);
-      case_place[c] = case_stay[c] + 3'(case_push[c] ? 1 : 0);
-      case_used[c]  = case_place[c] + 3'(push_b_valid ? 1 : 0);
-      for (int i = 0; i < ENTRIES; i++) begin
-        if (push_b_valid && case_place[c] == 3'(i)) begin
-          case_queue[c][i] = push_b_queue;
-          case_word[c][i]  = push_b_word;
-        end else if (case_push[c] && case_stay[c] == 3'(i)) begin
-          case_queue[c][i] = push_a_queue;
-          case_word[c][i]  = push_a_word;
-        end else if (case_drain[c]) begin
-          case_queue[c][i] = entry_queue[(i < ENTRIES - 1) ? i + 1 : i];
-          case_word[c][i]  = entry_word[(i < ENTRIES - 1) ? i + 1 : i];
-        end else begin
-          case_queue[c][i] = entry_queue[i];
-          case_word[c][i]  = entry_word[i];
-        end
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (push_b_valid && place_b == 2'(i)) begin
+        entry_queue[i] <= push_b_queue;
+        entry_word[i]  <= push_b_word;
+      end else if (push_a_valid && place_a == 2'(i)) begin
+        entry_queue[i] <= push_a_queue;
+        entry_word[i]  <= push_a_word;
       end
     end
   end
 
-  assign outcome   = {push_a_valid, ~read};
-  assign next_used = case_used[outcome];
+  // A cycle whose read is known from flip-flops (read_select) never drains,
+  // and the SRAM address follows that select, while the pins may still
+  // qualify the read's enable. A read that depends on the pins outside such
+  // a cycle (read_late) takes the cycle from the drain at the last select.
+  logic drain_early;
 
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      next_queue[i] = case_queue[outcome][i];
-      next_word[i]  = case_word[outcome][i];
-    end
-  end
+  assign drain_early = ~read_select & (used != 3'd0);
+  assign drain       = drain_early & ~read_late;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      used <= '0;
+      oldest <= '0;
+      used   <= '0;
     end else begin
-      used <= next_used;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      entry_queue[i] <= next_queue[i];
-      entry_word[i]  <= next_word[i];
+      oldest <= oldest + 2'(drain ? 1 : 0);
+      used   <= used + 3'(push_a_valid ? 1 : 0) + 3'(push_b_valid ? 1 : 0) - 3'(drain ? 1 : 0);
     end
   end
 
@@ -120,13 +93,16 @@ module vqm_descriptor_store #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0] sram_write_data;
 
-  assign sram_write_data = 64'(entry_word[0]);
+  logic [7:0]  early_address;
+
+  assign sram_write_data = 64'(entry_word[oldest]);
+  assign early_address   = read_select ? read_queue : entry_queue[oldest];
 
   vqm_desc_sram u_sram (
     .clk        (clk),
-    .enable     (read | drain),
+    .enable     (read_enable | read_late | drain_early),
     .write      (drain),
-    .address    (read ? read_queue : entry_queue[0]),
+    .address    (read_late ? read_queue : early_address),
     .write_data (sram_write_data),
     .read_data  (sram_read_data)
   );
@@ -135,25 +111,43 @@ module vqm_descriptor_store #(
   // Bypass
   // ==========================================================================
 
-  // The match is resolved from flip-flops while the SRAM is read, so only the
-  // final select follows the SRAM output.
-  logic [7:0]       read_queue_held;
-  logic             buffer_hit;
-  logic [WIDTH-1:0] buffer_word;
+  // Each entry's match is resolved at the read's own edge, against the
+  // queue that the entry holds after it, and registered. The youngest valid
+  // match is then picked from flip-flops while the SRAM is read, so only the
+  // final select follows the SRAM output. A read cycle never drains, so the
+  // entries that are valid after the edge are exactly those that the match
+  // saw. The matches load in every cycle: the word is used only in the cycle
+  // after a read.
+  logic [7:0]         after_queue [ENTRIES];
+  logic [ENTRIES-1:0] match;
+  logic               buffer_hit;
+  logic [WIDTH-1:0]   buffer_word;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (push_b_valid && place_b == 2'(i)) begin
+        after_queue[i] = push_b_queue;
+      end else if (push_a_valid && place_a == 2'(i)) begin
+        after_queue[i] = push_a_queue;
+      end else begin
+        after_queue[i] = entry_queue[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (read) begin
-      read_queue_held <= read_queue;
+    for (int i = 0; i < ENTRIES; i++) begin
+      match[i] <= (after_queue[i] == read_queue);
     end
   end
 
   always_comb begin
     buffer_hit  = 1'b0;
     buffer_word = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (3'(i) < used && entry_queue[i] == read_queue_held) begin
+    for (int age = 0; age < ENTRIES; age++) begin
+      if (3'(age) < used && match[oldest + 2'(age)]) begin
         buffer_hit  = 1'b1;
-        buffer_word = entry_word[i];
+        buffer_word = entry_word[oldest + 2'(age)];
       end
     end
   end

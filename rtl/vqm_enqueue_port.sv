@@ -36,7 +36,9 @@ module vqm_enqueue_port #(
   output logic         append_candidate,
   output logic [9:0]   append_block,
   output logic [2:0]   append_count,
-  output logic         lookahead_valid,
+  output logic         lookahead_buffered,
+  output logic         lookahead_chance,
+  output logic         lookahead_end,
   output logic         lookahead_possible,
   output logic [7:0]   lookahead_queue,
   input  logic         append_ready,
@@ -366,10 +368,15 @@ module vqm_enqueue_port #(
 
   // The valid bit and tail reads of an append are set up a cycle ahead,
   // before its last beat has been written, and only when an append is held
-  // or a block's last beat is in the buffer. A beat taken into an empty
-  // buffer in that cycle belongs to the transfer already under way, because
-  // a first beat is never written in the management cycle.
-  assign lookahead_valid    = held_append | (ends_held != 4'd0) | (accept & in_end);
+  // or a block's last beat is in the buffer or at the pins. A beat taken
+  // into an empty buffer in that cycle belongs to the transfer already under
+  // way, because a first beat is never written in the management cycle.
+  // A last beat at the pins can append in the next cycle only if it is
+  // written there, so it calls for a read only when the buffer drains and
+  // its bank owns that cycle's slot. That chance is known from flip-flops.
+  assign lookahead_buffered = held_append | (ends_held != 4'd0);
+  assign lookahead_chance   = enq_ready & drained & (in_beat[1:0] == owned_bank + 2'd1);
+  assign lookahead_end      = accept & in_end & lookahead_chance;
   assign lookahead_possible = held_append | (ends_held != 4'd0) | enq_ready;
   assign lookahead_queue    = held_append ? held_queue : ((used != 4'd0) ? head_queue : in_queue);
 

@@ -11,7 +11,9 @@ module vqm_queue_manager (
   input  logic [1:0]            append_candidate,
   input  logic [1:0][9:0]       append_block,
   input  logic [1:0][2:0]       append_count,
-  input  logic [1:0]            lookahead_valid,
+  input  logic [1:0]            lookahead_buffered,
+  input  logic [1:0]            lookahead_chance,
+  input  logic [1:0]            lookahead_end,
   input  logic [1:0]            lookahead_possible,
   input  logic [1:0][7:0]       lookahead_queue,
   output logic                  append_ready,
@@ -19,6 +21,7 @@ module vqm_queue_manager (
 
   // Dequeue ports, index 0 north and 1 south
   input  logic [1:0]            head_read,
+  input  logic [1:0]            head_read_slot,
   input  logic [1:0]            head_read_held,
   input  logic [1:0][7:0]       head_read_queue,
   input  logic [1:0]            decide,
@@ -131,13 +134,24 @@ module vqm_queue_manager (
   logic [2:0]  tail_free_entries;
   logic        head_buffer_empty;
   logic        tail_buffer_empty;
-  logic        port_head_read;
   logic        port_tail_read;
+  logic        port_head_select;
+  logic        port_head_late;
+  logic        port_tail_select;
+  logic        port_tail_enable;
+  logic        port_tail_late;
+  logic        port_read_slot;
   logic [7:0]  port_read_queue;
   logic        port_read_held;
   logic [1:0]  deq_read;
+  logic [1:0]  deq_slot;
+  logic [1:0]  deq_sure;
+  logic [1:0]  deq_late;
   logic [1:0]  loop_ahead;
+  logic [1:0]  lookahead_valid;
+  logic [1:0]  enq_room;
   logic [1:0]  enq_read;
+  logic [1:0]  enq_slot;
   logic        tail_turn_valid;
   logic        tail_turn;
 
@@ -153,6 +167,9 @@ module vqm_queue_manager (
         end
       end
       deq_read[d] = head_read[d] & ~(head_read_held[d] & loop_ahead[d]);
+      deq_slot[d] = head_read_slot[d] & ~(head_read_held[d] & loop_ahead[d]);
+      deq_sure[d] = head_read_held[d] & ~loop_ahead[d];
+      deq_late[d] = head_read[d] & ~head_read_held[d];
     end
   end
 
@@ -169,35 +186,66 @@ module vqm_queue_manager (
   assign tail_yield[0] = tail_turn_valid & (tail_turn != 1'b0);
   assign tail_yield[1] = (tail_turn_valid & (tail_turn != 1'b1)) | port_read_held;
 
+  // A read that only a last beat at the pins calls for is kept apart from
+  // the rest, so that the pins enter at the store's last selects.
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      enq_read[e] = lookahead_valid[e]
-                  & (tail_free_entries != 3'd0)
-                  & ~(tail_yield[e] & (tail_free_entries == 3'd1));
+      lookahead_valid[e] = lookahead_buffered[e] | lookahead_end[e];
+      enq_room[e]        = (tail_free_entries != 3'd0)
+                         & ~(tail_yield[e] & (tail_free_entries == 3'd1));
+      enq_read[e]        = lookahead_valid[e] & enq_room[e];
+      enq_slot[e]        = (lookahead_buffered[e] | lookahead_chance[e]) & enq_room[e];
     end
   end
 
+  // The SRAM address follows the reads that are known from flip-flops: a
+  // dequeue port's waiting request, or an enqueue port's held append,
+  // buffered last beat or chance of a last beat at the pins, whose pins
+  // then qualify only the enable. A request at a dequeue port's pins is a
+  // late read, which enters at the store's last selects and takes its cycle
+  // from the drain. The slot, in which a late read is possible, keeps the
+  // engine's read out of that cycle.
   always_comb begin
     case (phase)
       2'd0: begin
-        port_head_read  = deq_read[1];
-        port_tail_read  = deq_read[1];
-        port_read_queue = head_read_queue[1];
+        port_tail_read   = deq_read[1];
+        port_head_select = deq_sure[1];
+        port_head_late   = deq_late[1];
+        port_tail_select = deq_sure[1];
+        port_tail_enable = deq_sure[1];
+        port_tail_late   = deq_late[1];
+        port_read_slot   = deq_slot[1];
+        port_read_queue  = head_read_queue[1];
       end
       2'd1: begin
-        port_head_read  = deq_read[0];
-        port_tail_read  = deq_read[0];
-        port_read_queue = head_read_queue[0];
+        port_tail_read   = deq_read[0];
+        port_head_select = deq_sure[0];
+        port_head_late   = deq_late[0];
+        port_tail_select = deq_sure[0];
+        port_tail_enable = deq_sure[0];
+        port_tail_late   = deq_late[0];
+        port_read_slot   = deq_slot[0];
+        port_read_queue  = head_read_queue[0];
       end
       2'd2: begin
-        port_head_read  = 1'b0;
-        port_tail_read  = enq_read[0];
-        port_read_queue = lookahead_queue[0];
+        port_tail_read   = enq_read[0];
+        port_head_select = 1'b0;
+        port_head_late   = 1'b0;
+        port_tail_select = enq_slot[0];
+        port_tail_enable = enq_read[0];
+        port_tail_late   = 1'b0;
+        port_read_slot   = lookahead_possible[0];
+        port_read_queue  = lookahead_queue[0];
       end
       default: begin
-        port_head_read  = 1'b0;
-        port_tail_read  = enq_read[1];
-        port_read_queue = lookahead_queue[1];
+        port_tail_read   = enq_read[1];
+        port_head_select = 1'b0;
+        port_head_late   = 1'b0;
+        port_tail_select = enq_slot[1];
+        port_tail_enable = enq_read[1];
+        port_tail_late   = 1'b0;
+        port_read_slot   = lookahead_possible[1];
+        port_read_queue  = lookahead_queue[1];
       end
     endcase
   end
@@ -223,8 +271,8 @@ module vqm_queue_manager (
   // Head and tail stores
   // ==========================================================================
 
-  logic        head_sram_read;
-  logic        tail_sram_read;
+  logic        head_sram_select;
+  logic        tail_sram_select;
   logic [7:0]  head_sram_queue;
   logic [7:0]  tail_sram_queue;
   logic        commit;
@@ -233,9 +281,9 @@ module vqm_queue_manager (
   logic [7:0]  loop_push_queue;
   logic [12:0] loop_push_word;
 
-  assign head_sram_read  = port_head_read | desc_grant;
-  assign tail_sram_read  = port_tail_read | desc_grant;
-  assign head_sram_queue = port_head_read ? port_read_queue : desc_queue;
+  assign head_sram_select = port_head_select | desc_grant;
+  assign tail_sram_select = port_tail_select | desc_grant;
+  assign head_sram_queue  = desc_grant ? desc_queue : port_read_queue;
   assign tail_sram_queue = desc_grant ? desc_queue : port_read_queue;
 
   vqm_descriptor_store #(
@@ -243,7 +291,9 @@ module vqm_queue_manager (
   ) u_head (
     .clk           (clk),
     .rst           (rst),
-    .read          (head_sram_read),
+    .read_select   (head_sram_select),
+    .read_enable   (head_sram_select),
+    .read_late     (port_head_late),
     .read_queue    (head_sram_queue),
     .read_word     (head_word),
     .push_a_valid  (append_head_push),
@@ -261,7 +311,9 @@ module vqm_queue_manager (
   ) u_tail (
     .clk           (clk),
     .rst           (rst),
-    .read          (tail_sram_read),
+    .read_select   (tail_sram_select),
+    .read_enable   (port_tail_enable | desc_grant),
+    .read_late     (port_tail_late),
     .read_queue    (tail_sram_queue),
     .read_word     (tail_word),
     .push_a_valid  (commit),
@@ -546,7 +598,7 @@ module vqm_queue_manager (
   // port could read at all, because its read depends on the pins.
   logic port_read_possible;
 
-  assign port_read_possible = phase[1] ? lookahead_possible[phase[0]] : port_tail_read;
+  assign port_read_possible = port_read_slot;
 
   assign desc_grant = desc_valid
                     & ~port_read_possible

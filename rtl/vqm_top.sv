@@ -263,7 +263,9 @@ module vqm_top #(
   logic               append_ready;
   logic [1:0][9:0]    append_block;
   logic [1:0][2:0]    append_count;
-  logic [1:0]         lookahead_valid;
+  logic [1:0]         lookahead_buffered;
+  logic [1:0]         lookahead_chance;
+  logic [1:0]         lookahead_end;
   logic [1:0]         lookahead_possible;
   logic [1:0][7:0]    lookahead_queue;
   logic [1:0]         append_commit;
@@ -312,7 +314,9 @@ module vqm_top #(
       .append_candidate   (append_candidate[e]),
       .append_block       (append_block[e]),
       .append_count       (append_count[e]),
-      .lookahead_valid    (lookahead_valid[e]),
+      .lookahead_buffered (lookahead_buffered[e]),
+      .lookahead_chance   (lookahead_chance[e]),
+      .lookahead_end      (lookahead_end[e]),
       .lookahead_possible (lookahead_possible[e]),
       .lookahead_queue    (lookahead_queue[e]),
       .append_ready       (append_ready),
@@ -340,6 +344,7 @@ module vqm_top #(
   logic [1:0]         deq_last;
   logic [1:0]         deq_empty;
   logic [1:0]         head_read;
+  logic [1:0]         head_read_slot;
   logic [1:0]         head_read_held;
   logic [1:0][7:0]    head_read_queue;
   logic [1:0]         decide;
@@ -382,6 +387,7 @@ module vqm_top #(
       .deq_last        (deq_last[d]),
       .deq_empty       (deq_empty[d]),
       .head_read       (head_read[d]),
+      .head_read_slot  (head_read_slot[d]),
       .head_read_held  (head_read_held[d]),
       .head_read_queue (head_read_queue[d]),
       .decide          (decide[d]),
@@ -458,12 +464,15 @@ module vqm_top #(
     .append_candidate   (append_candidate),
     .append_block       (append_block),
     .append_count       (append_count),
-    .lookahead_valid    (lookahead_valid),
+    .lookahead_buffered (lookahead_buffered),
+    .lookahead_chance   (lookahead_chance),
+    .lookahead_end      (lookahead_end),
     .lookahead_possible (lookahead_possible),
     .lookahead_queue    (lookahead_queue),
     .append_ready       (append_ready),
     .append_commit      (append_commit),
     .head_read          (head_read),
+    .head_read_slot     (head_read_slot),
     .head_read_held     (head_read_held),
     .head_read_queue    (head_read_queue),
     .decide             (decide),
