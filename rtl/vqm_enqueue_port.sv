@@ -326,13 +326,17 @@ module vqm_enqueue_port #(
   logic [2:0] held_count;
   logic       keep_ending;
 
+  logic       held_append_next;
+  logic [9:0] held_number_next;
+  logic [2:0] held_count_next;
+
   assign mid_block_next   = writing ? ~head_end : mid_block;
   assign append_ending    = slot_ready & head_end & end_allowed;
-  assign append_candidate = held_append | (slot_ready & head_end);
-  assign append_pending = held_append;
-  assign append_block   = held_append ? held_number : head_block;
-  assign append_count   = held_append ? held_count  : head_beat;
-  assign keep_ending    = append_ending & ~(append_commit & ~held_append);
+  assign append_pending   = held_append;
+  assign keep_ending      = append_ending & ~(append_commit & ~held_append);
+  assign held_append_next = (held_append & ~append_commit) | keep_ending;
+  assign held_number_next = keep_ending ? head_block : held_number;
+  assign held_count_next  = keep_ending ? head_beat : held_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -340,7 +344,7 @@ module vqm_enqueue_port #(
       held_append <= 1'b0;
     end else begin
       mid_block   <= mid_block_next;
-      held_append <= (held_append & ~append_commit) | keep_ending;
+      held_append <= held_append_next;
     end
   end
 
@@ -413,6 +417,52 @@ module vqm_enqueue_port #(
       borrow_active <= start_next | borrow_busy;
       borrow_beat   <= start_next ? 3'd0 : borrow_beat + 3'd1;
     end
+  end
+
+  // ==========================================================================
+  // Append request, a cycle ahead
+  // ==========================================================================
+
+  // The block, beat count and candidate flag of an append are registered
+  // from their next values, so the link write data, the age command and the
+  // lane selects that they drive to the tiles start from flip-flops. The
+  // head entry of the next cycle is the one after this cycle's write, or the
+  // beat at the pins when the buffer drains. Only the candidate flag needs
+  // the pins, which pick one of its outcomes at the end.
+  logic [2:0]               read_pointer_next;
+  logic [9:0]               head_block_next;
+  logic [2:0]               head_beat_next;
+  logic                     head_end_kept;
+  logic                     head_slot_next;
+  logic [OUTCOMES-1:0]      case_candidate;
+
+  assign read_pointer_next = writing ? read_pointer_plus : read_pointer;
+  assign head_block_next   = drained ? beat_block : entry_block[read_pointer_next];
+  assign head_beat_next    = drained ? in_beat : entry_beat[read_pointer_next];
+  assign head_end_kept     = ~drained & entry_end[read_pointer_next];
+  assign head_slot_next    = (phase + 2'd1 + 2'(PORT) == head_beat_next[1:0]);
+
+  always_comb begin
+    for (int c = 0; c < OUTCOMES; c++) begin
+      case_candidate[c] = held_append_next
+                        | ((case_used[c] != 4'd0)
+                           & ~(case_start[c] | borrow_busy)
+                           & head_slot_next
+                           & (head_end_kept | (drained & case_end[c])));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      append_candidate <= 1'b0;
+    end else begin
+      append_candidate <= case_candidate[outcome];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    append_block <= held_append_next ? held_number_next : head_block_next;
+    append_count <= held_append_next ? held_count_next : head_beat_next;
   end
 
   // ==========================================================================
