@@ -157,8 +157,8 @@ Queue manager        Queue valid bits, head and tail stores, loop table,
                      commits
 Free list            Fresh counter and FIFO in two 128x64 1R1W SRAMs
 Overflow engine      Candidates, walk, copy-out, relink, refill, AXI4 master
-                     with register slices on W and R, segment table and
-                     segment SRAM
+                     with a register slice on R, segment table and segment
+                     SRAM
 Alignment registers  One stage each way on the inner banks' lanes
 Reset tree           Reset synchronizers and equal reset pipelines to the tiles
 Ring node            Ring register stage and the top's registers
@@ -623,7 +623,7 @@ clock-gate instance. A gate is clocked 130 to 220 ps ahead of its
 flip-flops, so no such enable depends on an input port: the return buffer
 writes every arriving beat at its write pointer, which ``deq_ready`` only
 advances, the descriptor write buffers move only a pointer at a drain, and
-the AXI4 slices load their free entry whenever ready is high. The scan step
+the AXI4 R slice loads its free entry whenever ready is high. The scan step
 connects each gate's test enable to ``scan_en``, so that every flip-flop is
 clocked in shift. In the top this
 removes about 7,000 cells of the 51,600 that the first revised synthesis

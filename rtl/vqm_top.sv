@@ -1065,9 +1065,6 @@ module vqm_top #(
 
   logic         axi_awvalid_engine;
   logic         axi_wvalid_engine;
-  logic         axi_wready_engine;
-  logic [127:0] axi_wdata_engine;
-  logic         axi_wlast_engine;
   logic         axi_arvalid_engine;
   logic         axi_bready_engine;
   logic         axi_rvalid_engine;
@@ -1137,10 +1134,10 @@ module vqm_top #(
     .axi_awsize          (axi_awsize),
     .axi_awburst         (axi_awburst),
     .axi_wvalid          (axi_wvalid_engine),
-    .axi_wready          (axi_wready_engine),
-    .axi_wdata           (axi_wdata_engine),
+    .axi_wready          (axi_wready),
+    .axi_wdata           (axi_wdata),
     .axi_wstrb           (axi_wstrb),
-    .axi_wlast           (axi_wlast_engine),
+    .axi_wlast           (axi_wlast),
     .axi_bvalid          (axi_bvalid),
     .axi_bready          (axi_bready_engine),
     .axi_bid             (axi_bid),
@@ -1161,27 +1158,14 @@ module vqm_top #(
   );
 
   assign axi_awvalid = axi_awvalid_engine & port_enable;
+  assign axi_wvalid  = axi_wvalid_engine & port_enable;
   assign axi_arvalid = axi_arvalid_engine & port_enable;
   assign axi_bready  = axi_bready_engine & port_enable & open;
 
-  // W and R register slices
-  // The slave's wready and rvalid arrive late in the cycle and reached deep
-  // engine state, so each channel passes a two-entry slice whose ready and
-  // valid come from flip-flops. Each slice adds one cycle to its channel.
-  vqm_register_slice #(
-    .WIDTH (129)
-  ) u_write_slice (
-    .clk       (clk),
-    .rst       (rst),
-    .enable    (port_enable),
-    .in_valid  (axi_wvalid_engine),
-    .in_ready  (axi_wready_engine),
-    .in_data   ({axi_wdata_engine, axi_wlast_engine}),
-    .out_valid (axi_wvalid),
-    .out_ready (axi_wready),
-    .out_data  ({axi_wdata, axi_wlast})
-  );
-
+  // R register slice
+  // The slave's rvalid arrives late in the cycle and reached deep engine
+  // state, so the channel passes a two-entry slice whose ready and valid
+  // come from flip-flops. The slice adds one cycle to the channel.
   vqm_register_slice #(
     .WIDTH (135)
   ) u_read_slice (
