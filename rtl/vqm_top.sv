@@ -1063,16 +1063,11 @@ module vqm_top #(
   // Overflow engine
   // ==========================================================================
 
-  logic         axi_awvalid_engine;
-  logic         axi_wvalid_engine;
-  logic         axi_arvalid_engine;
-  logic         axi_bready_engine;
-  logic         axi_rvalid_engine;
-  logic         axi_rready_engine;
-  logic [3:0]   axi_rid_engine;
-  logic [127:0] axi_rdata_engine;
-  logic [1:0]   axi_rresp_engine;
-  logic         axi_rlast_engine;
+  logic axi_awvalid_engine;
+  logic axi_wvalid_engine;
+  logic axi_arvalid_engine;
+  logic axi_bready_engine;
+  logic axi_rready_engine;
 
   vqm_overflow_engine u_engine (
     .clk                 (clk),
@@ -1149,35 +1144,18 @@ module vqm_top #(
     .axi_arlen           (axi_arlen),
     .axi_arsize          (axi_arsize),
     .axi_arburst         (axi_arburst),
-    .axi_rvalid          (axi_rvalid_engine),
+    .axi_rvalid          (axi_rvalid),
     .axi_rready          (axi_rready_engine),
-    .axi_rid             (axi_rid_engine),
-    .axi_rdata           (axi_rdata_engine),
-    .axi_rresp           (axi_rresp_engine),
-    .axi_rlast           (axi_rlast_engine)
+    .axi_rid             (axi_rid),
+    .axi_rdata           (axi_rdata),
+    .axi_rresp           (axi_rresp),
+    .axi_rlast           (axi_rlast)
   );
 
   assign axi_awvalid = axi_awvalid_engine & port_enable;
   assign axi_wvalid  = axi_wvalid_engine & port_enable;
   assign axi_arvalid = axi_arvalid_engine & port_enable;
   assign axi_bready  = axi_bready_engine & port_enable & open;
-
-  // R register slice
-  // The slave's rvalid arrives late in the cycle and reached deep engine
-  // state, so the channel passes a two-entry slice whose ready and valid
-  // come from flip-flops. The slice adds one cycle to the channel.
-  vqm_register_slice #(
-    .WIDTH (135)
-  ) u_read_slice (
-    .clk       (clk),
-    .rst       (rst),
-    .enable    (port_enable & open),
-    .in_valid  (axi_rvalid),
-    .in_ready  (axi_rready),
-    .in_data   ({axi_rid, axi_rdata, axi_rresp, axi_rlast}),
-    .out_valid (axi_rvalid_engine),
-    .out_ready (axi_rready_engine),
-    .out_data  ({axi_rid_engine, axi_rdata_engine, axi_rresp_engine, axi_rlast_engine})
-  );
+  assign axi_rready  = axi_rready_engine & port_enable & open;
 
 endmodule
