@@ -33,9 +33,9 @@ module vqm_enqueue_port #(
   output logic [127:0] write_data,
 
   // Append
-  output logic         append_candidate,
-  output logic [9:0]   append_block,
-  output logic [2:0]   append_count,
+  output logic         next_candidate,
+  output logic [9:0]   next_block,
+  output logic [2:0]   next_count,
   output logic         lookahead_buffered,
   output logic         lookahead_chance,
   output logic         lookahead_end,
@@ -423,12 +423,13 @@ module vqm_enqueue_port #(
   // Append request, a cycle ahead
   // ==========================================================================
 
-  // The block, beat count and candidate flag of an append are registered
-  // from their next values, so the link write data, the age command and the
-  // lane selects that they drive to the tiles start from flip-flops. The
-  // head entry of the next cycle is the one after this cycle's write, or the
-  // beat at the pins when the buffer drains. Only the candidate flag needs
-  // the pins, which pick one of its outcomes at the end.
+  // The block, beat count and candidate flag of an append are given for the
+  // next cycle, so that the queue manager registers the owner's, and the
+  // link write data, the age command and the lane selects that they drive to
+  // the tiles start from flip-flops. The head entry of the next cycle is the
+  // one after this cycle's write, or the beat at the pins when the buffer
+  // drains. Only the candidate flag needs the pins, which pick one of its
+  // outcomes at the end.
   logic [2:0]               read_pointer_next;
   logic [9:0]               head_block_next;
   logic [2:0]               head_beat_next;
@@ -452,18 +453,9 @@ module vqm_enqueue_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      append_candidate <= 1'b0;
-    end else begin
-      append_candidate <= case_candidate[outcome];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    append_block <= held_append_next ? held_number_next : head_block_next;
-    append_count <= held_append_next ? held_count_next : head_beat_next;
-  end
+  assign next_candidate = case_candidate[outcome];
+  assign next_block     = held_append_next ? held_number_next : head_block_next;
+  assign next_count     = held_append_next ? held_count_next : head_beat_next;
 
   // ==========================================================================
   // Ready

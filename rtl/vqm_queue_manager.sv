@@ -8,9 +8,9 @@ module vqm_queue_manager (
   input  logic [1:0]            phase,
 
   // Enqueue ports, index 0 north and 1 south
-  input  logic [1:0]            append_candidate,
-  input  logic [1:0][9:0]       append_block,
-  input  logic [1:0][2:0]       append_count,
+  input  logic [1:0]            next_candidate,
+  input  logic [1:0][9:0]       next_block,
+  input  logic [1:0][2:0]       next_count,
   input  logic [1:0]            lookahead_buffered,
   input  logic [1:0]            lookahead_chance,
   input  logic [1:0]            lookahead_end,
@@ -98,21 +98,31 @@ module vqm_queue_manager (
   logic [7:0] append_q;
   logic [9:0] append_n;
   logic [2:0] append_c;
+  logic       append_candidate;
   logic       appending;
   logic [7:0] decide_q;
   logic       deciding;
 
   // The queue of an append is the one its reads were set up for in the
   // cycle before, so it is taken from a register instead of the port's
-  // entry mux. Whether the port appends is decided without the append's own
-  // readiness, which joins at the commit.
+  // entry mux, and so are its block, count and candidate flag, from the
+  // next owner's values. Whether the port appends is decided without the
+  // append's own readiness, which joins at the commit.
   always_ff @(posedge clk) begin
-    append_q <= lookahead_queue[phase[0]];
+    if (rst) begin
+      append_candidate <= 1'b0;
+    end else begin
+      append_candidate <= next_candidate[phase[0]];
+    end
   end
 
-  assign append_n  = append_block[enq_owner];
-  assign append_c  = append_count[enq_owner];
-  assign appending = enq_cycle & append_candidate[enq_owner];
+  always_ff @(posedge clk) begin
+    append_q <= lookahead_queue[phase[0]];
+    append_n <= next_block[phase[0]];
+    append_c <= next_count[phase[0]];
+  end
+
+  assign appending = enq_cycle & append_candidate;
   assign decide_q  = decide_queue[deq_owner];
   assign deciding  = deq_cycle & decide[deq_owner];
 

@@ -259,10 +259,10 @@ module vqm_top #(
   logic [1:0]         write_valid;
   logic [1:0][10:0]   write_addr;
   logic [1:0][127:0]  write_data;
-  logic [1:0]         append_candidate;
+  logic [1:0]         next_candidate;
   logic               append_ready;
-  logic [1:0][9:0]    append_block;
-  logic [1:0][2:0]    append_count;
+  logic [1:0][9:0]    next_block;
+  logic [1:0][2:0]    next_count;
   logic [1:0]         lookahead_buffered;
   logic [1:0]         lookahead_chance;
   logic [1:0]         lookahead_end;
@@ -311,9 +311,9 @@ module vqm_top #(
       .write_valid        (write_valid[e]),
       .write_addr         (write_addr[e]),
       .write_data         (write_data[e]),
-      .append_candidate   (append_candidate[e]),
-      .append_block       (append_block[e]),
-      .append_count       (append_count[e]),
+      .next_candidate     (next_candidate[e]),
+      .next_block         (next_block[e]),
+      .next_count         (next_count[e]),
       .lookahead_buffered (lookahead_buffered[e]),
       .lookahead_chance   (lookahead_chance[e]),
       .lookahead_end      (lookahead_end[e]),
@@ -461,9 +461,9 @@ module vqm_top #(
     .clk                (clk),
     .rst                (rst),
     .phase              (phase),
-    .append_candidate   (append_candidate),
-    .append_block       (append_block),
-    .append_count       (append_count),
+    .next_candidate     (next_candidate),
+    .next_block         (next_block),
+    .next_count         (next_count),
     .lookahead_buffered (lookahead_buffered),
     .lookahead_chance   (lookahead_chance),
     .lookahead_end      (lookahead_end),
