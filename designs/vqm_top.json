@@ -26,6 +26,7 @@
     "rtl/vqm_crossbar.sv",
     "rtl/vqm_segment_table.sv",
     "rtl/vqm_engine_buffer.sv",
+    "rtl/vqm_register_slice.sv",
     "rtl/vqm_axi_master.sv",
     "rtl/vqm_overflow_engine.sv",
     "rtl/vqm_top.sv"

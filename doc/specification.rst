@@ -156,8 +156,9 @@ Dequeue ports (2)    Request register, head lookup, beat requests, return
 Queue manager        Queue valid bits, head and tail stores, loop table,
                      commits
 Free list            Fresh counter and FIFO in two 128x64 1R1W SRAMs
-Overflow engine      Candidates, walk, copy-out, relink, refill, AXI4 master,
-                     segment table and segment SRAM
+Overflow engine      Candidates, walk, copy-out, relink, refill, AXI4 master
+                     with register slices on W and R, segment table and
+                     segment SRAM
 Alignment registers  One stage each way on the inner banks' lanes
 Reset tree           Reset synchronizers and equal reset pipelines to the tiles
 Ring node            Ring register stage and the top's registers
@@ -494,7 +495,8 @@ It then clears every skip mark.
 The lead must cover the refills that can be due together, in any order of
 service. Refills run one at a time. With 200 cycles of AXI4 read latency, one
 refill takes the latency, 129 beats of read data and up to four cycles of
-slot alignment for each of its sixteen blocks, about 400 cycles in all. Two
+slot alignment for each of its sixteen blocks, about 400 cycles in all,
+including the one cycle that the register slice on R adds. Two
 queues streamed by the two dequeue ports can reach their leads together
 while a third refill is in progress, so the last of them ends up to
 3 x 400 = 1,200 cycles after its segment fell due. That is 150 blocks of a
@@ -620,9 +622,10 @@ entries of the skid, return and engine buffers. The RTL therefore holds no
 clock-gate instance. A gate is clocked 130 to 220 ps ahead of its
 flip-flops, so no such enable depends on an input port: the return buffer
 writes every arriving beat at its write pointer, which ``deq_ready`` only
-advances, and the descriptor write buffers move only a pointer at a drain.
-The scan step connects each gate's test enable to ``scan_en``, so that every
-flip-flop is clocked in shift. In the top this
+advances, the descriptor write buffers move only a pointer at a drain, and
+the AXI4 slices load their free entry whenever ready is high. The scan step
+connects each gate's test enable to ``scan_en``, so that every flip-flop is
+clocked in shift. In the top this
 removes about 7,000 cells of the 51,600 that the first revised synthesis
 gave.
 

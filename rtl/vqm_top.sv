@@ -1063,11 +1063,19 @@ module vqm_top #(
   // Overflow engine
   // ==========================================================================
 
-  logic axi_awvalid_engine;
-  logic axi_wvalid_engine;
-  logic axi_arvalid_engine;
-  logic axi_bready_engine;
-  logic axi_rready_engine;
+  logic         axi_awvalid_engine;
+  logic         axi_wvalid_engine;
+  logic         axi_wready_engine;
+  logic [127:0] axi_wdata_engine;
+  logic         axi_wlast_engine;
+  logic         axi_arvalid_engine;
+  logic         axi_bready_engine;
+  logic         axi_rvalid_engine;
+  logic         axi_rready_engine;
+  logic [3:0]   axi_rid_engine;
+  logic [127:0] axi_rdata_engine;
+  logic [1:0]   axi_rresp_engine;
+  logic         axi_rlast_engine;
 
   vqm_overflow_engine u_engine (
     .clk                 (clk),
@@ -1129,10 +1137,10 @@ module vqm_top #(
     .axi_awsize          (axi_awsize),
     .axi_awburst         (axi_awburst),
     .axi_wvalid          (axi_wvalid_engine),
-    .axi_wready          (axi_wready),
-    .axi_wdata           (axi_wdata),
+    .axi_wready          (axi_wready_engine),
+    .axi_wdata           (axi_wdata_engine),
     .axi_wstrb           (axi_wstrb),
-    .axi_wlast           (axi_wlast),
+    .axi_wlast           (axi_wlast_engine),
     .axi_bvalid          (axi_bvalid),
     .axi_bready          (axi_bready_engine),
     .axi_bid             (axi_bid),
@@ -1144,18 +1152,48 @@ module vqm_top #(
     .axi_arlen           (axi_arlen),
     .axi_arsize          (axi_arsize),
     .axi_arburst         (axi_arburst),
-    .axi_rvalid          (axi_rvalid),
+    .axi_rvalid          (axi_rvalid_engine),
     .axi_rready          (axi_rready_engine),
-    .axi_rid             (axi_rid),
-    .axi_rdata           (axi_rdata),
-    .axi_rresp           (axi_rresp),
-    .axi_rlast           (axi_rlast)
+    .axi_rid             (axi_rid_engine),
+    .axi_rdata           (axi_rdata_engine),
+    .axi_rresp           (axi_rresp_engine),
+    .axi_rlast           (axi_rlast_engine)
   );
 
   assign axi_awvalid = axi_awvalid_engine & port_enable;
-  assign axi_wvalid  = axi_wvalid_engine & port_enable;
   assign axi_arvalid = axi_arvalid_engine & port_enable;
   assign axi_bready  = axi_bready_engine & port_enable & open;
-  assign axi_rready  = axi_rready_engine & port_enable & open;
+
+  // W and R register slices
+  // The slave's wready and rvalid arrive late in the cycle and reached deep
+  // engine state, so each channel passes a two-entry slice whose ready and
+  // valid come from flip-flops. Each slice adds one cycle to its channel.
+  vqm_register_slice #(
+    .WIDTH (129)
+  ) u_write_slice (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (port_enable),
+    .in_valid  (axi_wvalid_engine),
+    .in_ready  (axi_wready_engine),
+    .in_data   ({axi_wdata_engine, axi_wlast_engine}),
+    .out_valid (axi_wvalid),
+    .out_ready (axi_wready),
+    .out_data  ({axi_wdata, axi_wlast})
+  );
+
+  vqm_register_slice #(
+    .WIDTH (135)
+  ) u_read_slice (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (port_enable & open),
+    .in_valid  (axi_rvalid),
+    .in_ready  (axi_rready),
+    .in_data   ({axi_rid, axi_rdata, axi_rresp, axi_rlast}),
+    .out_valid (axi_rvalid_engine),
+    .out_ready (axi_rready_engine),
+    .out_data  ({axi_rid_engine, axi_rdata_engine, axi_rresp_engine, axi_rlast_engine})
+  );
 
 endmodule
