@@ -86,7 +86,7 @@
       "+test=two_dequeue +then=age_count",
       "+test=ordering",
       "+test=overflow +case=sustained +axi_latency=200 +seed=6",
-      "+test=overflow +case=skip",
+      "+test=overflow +case=skip +then=skip_marks",
       "+test=overflow +case=errors",
       "+test=reset +case=main",
       "+test=reset +case=overflow",

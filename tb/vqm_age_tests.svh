@@ -482,3 +482,124 @@
     drain_queues({3}, {2});
     age_table_end();
   endtask
+
+  // ==========================================================================
+  // skip_marks: rejected short queues ahead of a long one
+  // ==========================================================================
+
+  localparam int SHORT_QUEUES   = 8;
+  localparam int SHORT_OLD      = 80;
+  localparam int SHORT_FIRST    = 200;
+  localparam int LONG_QUEUE     = 210;
+  localparam int LONG_BLOCKS    = 96;
+  localparam int TRAFFIC_FIRST  = 211;
+  localparam int TRAFFIC_QUEUES = 4;
+  localparam int TRAFFIC_GAP    = 128;
+  localparam int MARK_WALK      = 72;
+  localparam int MARK_LEAD      = 64;
+
+  // A walk takes at most two sweeps to its offer, a next-pointer round trip
+  // of 8 cycles and 4 for the lane for each link word, and 64 for the
+  // descriptor read and the skip command. Each short walk may follow one
+  // walk started from a young block, and the long queue adds its walk and
+  // copy reads, a slot sequence with its first burst, and 320 cycles for
+  // CONTROL to reach the main domain.
+  localparam int WALK_COST      = 2 * SWEEP + 12 * SHORT_OLD + 64;
+  localparam int LONG_COST      = 2 * SWEEP + 12 * (MARK_WALK + 16) + 200 + 320;
+  localparam int MARK_WINDOW    = 2 * SHORT_QUEUES * WALK_COST + LONG_COST;
+
+  // Each short queue holds SHORT_OLD blocks at least two age steps old and
+  // one young tail, 81 blocks, which the walk to X16 meets. Ageing once in
+  // 2^15 sweeps then holds every block of the long queue younger than every
+  // old short block, so the long queue is taken only once no old block is
+  // offered. North appends a young block every TRAFFIC_GAP cycles, which
+  // keeps an offer coming well inside the 1,024 cycles that clear every
+  // mark, and holds an age lane for one cycle in four at most, which no walk
+  // mark waits out. With eviction off, no old block may then be offered.
+  task automatic test_skip_marks();
+    longint start;
+    longint next_traffic;
+    longint taken = 0;
+    int     first;
+    int     traffic = 0;
+
+    step("skip marks: eight short queues of old blocks, then a long queue and the short tails");
+    age_table_start();
+    configure_axi(10, 40, 80, 10);
+    ring_write(HOP_TOP, AXI_BASE, 32'h1_2340);
+    ring_write(HOP_TOP, REFILL_LEAD, MARK_LEAD);
+    ring_write(HOP_TOP, WALK_DISTANCE, MARK_WALK);
+    ring_write(HOP_TOP, EVICT_THRESHOLD, 1023);
+    for (int q = 0; q < SHORT_QUEUES; q++)
+      for (int n = 0; n < SHORT_OLD; n++)
+        enqueue(0, SHORT_FIRST + q, 1);
+    wait_enqueue_idle();
+    wait_cycles(3 * SWEEP);
+    set_sweep(32'h0000_00f1);
+    wait_cycles(SWEEP + 50);
+    for (int n = 0; n < LONG_BLOCKS; n++)
+      enqueue(0, LONG_QUEUE, 1);
+    for (int q = 0; q < SHORT_QUEUES; q++)
+      enqueue(0, SHORT_FIRST + q, 1);
+    wait_enqueue_idle();
+
+    // Every tile must offer an old short block, or the case proves nothing
+    read_tiles();
+    for (int t = 0; t < 4; t++) begin
+      int block = 4 * offer_index(t) + t;
+      if (!offer_valid(t) || offer_age(t) < 2 || block < 1 || block > SHORT_QUEUES * SHORT_OLD)
+        fail($sformatf("tile %0d offers valid %0d block %0d at age %0d, expected an old short block",
+                       t, offer_valid(t), block, offer_age(t)));
+    end
+    numbering = 0;
+
+    step($sformatf("skip marks: eviction on for %0d cycles beside north traffic", MARK_WINDOW));
+    model.strict_eviction = 1;
+    first = model.copy_queue.size();
+    ring_write(HOP_TOP, CONTROL, 1);
+    start        = cycle;
+    next_traffic = cycle;
+    while (cycle < start + MARK_WINDOW) begin
+      if (cycle >= next_traffic) begin
+        enqueue(0, TRAFFIC_FIRST + traffic % TRAFFIC_QUEUES, 1);
+        traffic++;
+        next_traffic = cycle + TRAFFIC_GAP;
+      end
+      if (taken == 0 && model.copy_queue.size() > first)
+        taken = cycle;
+      @(posedge clk);
+    end
+    ring_write(HOP_TOP, CONTROL, 0);
+    model.strict_eviction = 0;
+    if (taken == 0)
+      fail($sformatf("long queue %0d not copied out %0d cycles after eviction was enabled",
+                     LONG_QUEUE, MARK_WINDOW));
+    else
+      $display("long queue copied out %0d cycles after eviction was enabled", taken - start);
+    for (int i = first; i < model.copy_queue.size(); i++)
+      if (model.copy_queue[i] != LONG_QUEUE || model.copy_first_index[i] != model.walk())
+        fail($sformatf("copy-out %0d took queue %0d from %0d blocks behind the head, expected %0d from %0d",
+                       i, model.copy_queue[i], model.copy_first_index[i], LONG_QUEUE, model.walk()));
+
+    // Every short queue has been walked and every old block marked. The
+    // wait covers the copy of CONTROL, two sweeps and the status lag.
+    step("skip marks: eviction off, no old short block offered");
+    repeat (32) @(posedge ring_clk);
+    wait_enqueue_idle();
+    wait_cycles(2 * SWEEP + STATUS_LAG);
+    read_tiles();
+    for (int t = 0; t < 4; t++) begin
+      int block = 4 * offer_index(t) + t;
+      if (offer_valid(t) && (offer_age(t) >= 2 || (block >= 1 && block <= SHORT_QUEUES * SHORT_OLD)))
+        fail($sformatf("tile %0d offers block %0d at age %0d after every short queue was walked",
+                       t, block, offer_age(t)));
+    end
+    wait_segments(1, 800);
+
+    step("skip marks: every queue dequeued, the long one through its refill");
+    drain_all();
+    wait_segments(0, 400);
+    check_status(0, model.free_at_rest());
+    set_sweep(32'h0000_0001);
+    ring_write(HOP_TOP, CONTROL, 1);
+  endtask

@@ -645,6 +645,7 @@ module vqm_tb;
       "":             ;
       "age_count":    test_age_count();
       "age_sweeps":   test_age_sweeps();
+      "skip_marks":   test_skip_marks();
       default:        fail($sformatf("no following test named %s", then_name));
     endcase
     model.flush();
