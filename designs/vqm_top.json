@@ -26,6 +26,7 @@
     "rtl/vqm_crossbar.sv",
     "rtl/vqm_segment_table.sv",
     "rtl/vqm_engine_buffer.sv",
+    "rtl/vqm_register_slice.sv",
     "rtl/vqm_axi_master.sv",
     "rtl/vqm_overflow_engine.sv",
     "rtl/vqm_top.sv"
@@ -76,7 +77,7 @@
       "+test=two_dequeue +then=age_count",
       "+test=ordering",
       "+test=overflow +case=sustained +axi_latency=200 +seed=6",
-      "+test=overflow +case=skip",
+      "+test=overflow +case=skip +then=skip_marks",
       "+test=overflow +case=errors",
       "+test=reset +case=main",
       "+test=reset +case=overflow",

@@ -22,6 +22,7 @@ module vqm_dequeue_port #(
 
   // Head read and decision
   output logic         head_read,
+  output logic         head_read_slot,
   output logic         head_read_held,
   output logic [7:0]   head_read_queue,
   output logic         decide,
@@ -67,8 +68,10 @@ module vqm_dequeue_port #(
   assign settled = decide & (issue | empty);
 
   // The head SRAM takes the queue straight from the pins, or from the
-  // request register while a request waits.
+  // request register while a request waits. The slot, in which the pins
+  // can add a read, is known from flip-flops.
   assign head_read       = (phase == READY_PHASE) & (request | accept);
+  assign head_read_slot  = (phase == READY_PHASE) & (request | deq_req_ready);
   assign head_read_held  = (phase == READY_PHASE) & request;
   assign head_read_queue = request ? request_queue : deq_req_queue;
   assign decide          = (phase == MANAGEMENT_PHASE) & request;
@@ -206,20 +209,23 @@ module vqm_dequeue_port #(
 
   assign buffer_used_next = buffer_used + 4'(store ? 1 : 0) - 4'((buffered && deq_ready) ? 1 : 0);
 
+  // Every arriving beat is written at the write pointer, which advances only
+  // when the beat is stored, so deq_ready at the pins reaches no entry's
+  // enable. The credits keep that entry free whenever a beat arrives.
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 0; i < DEPTH; i++) begin
         buffer_last[i]  <= 1'b0;
         buffer_empty[i] <= 1'b0;
       end
-    end else if (store) begin
+    end else if (arrive) begin
       buffer_last[buffer_write]  <= arrive_last;
       buffer_empty[buffer_write] <= arrive_empty;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (store) begin
+    if (arrive) begin
       buffer_data[buffer_write] <= arrive_data;
     end
   end

@@ -33,10 +33,12 @@ module vqm_enqueue_port #(
   output logic [127:0] write_data,
 
   // Append
-  output logic         append_candidate,
-  output logic [9:0]   append_block,
-  output logic [2:0]   append_count,
-  output logic         lookahead_valid,
+  output logic         next_candidate,
+  output logic [9:0]   next_block,
+  output logic [2:0]   next_count,
+  output logic         lookahead_buffered,
+  output logic         lookahead_chance,
+  output logic         lookahead_end,
   output logic         lookahead_possible,
   output logic [7:0]   lookahead_queue,
   input  logic         append_ready,
@@ -324,13 +326,17 @@ module vqm_enqueue_port #(
   logic [2:0] held_count;
   logic       keep_ending;
 
+  logic       held_append_next;
+  logic [9:0] held_number_next;
+  logic [2:0] held_count_next;
+
   assign mid_block_next   = writing ? ~head_end : mid_block;
   assign append_ending    = slot_ready & head_end & end_allowed;
-  assign append_candidate = held_append | (slot_ready & head_end);
-  assign append_pending = held_append;
-  assign append_block   = held_append ? held_number : head_block;
-  assign append_count   = held_append ? held_count  : head_beat;
-  assign keep_ending    = append_ending & ~(append_commit & ~held_append);
+  assign append_pending   = held_append;
+  assign keep_ending      = append_ending & ~(append_commit & ~held_append);
+  assign held_append_next = (held_append & ~append_commit) | keep_ending;
+  assign held_number_next = keep_ending ? head_block : held_number;
+  assign held_count_next  = keep_ending ? head_beat : held_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -338,7 +344,7 @@ module vqm_enqueue_port #(
       held_append <= 1'b0;
     end else begin
       mid_block   <= mid_block_next;
-      held_append <= (held_append & ~append_commit) | keep_ending;
+      held_append <= held_append_next;
     end
   end
 
@@ -366,10 +372,15 @@ module vqm_enqueue_port #(
 
   // The valid bit and tail reads of an append are set up a cycle ahead,
   // before its last beat has been written, and only when an append is held
-  // or a block's last beat is in the buffer. A beat taken into an empty
-  // buffer in that cycle belongs to the transfer already under way, because
-  // a first beat is never written in the management cycle.
-  assign lookahead_valid    = held_append | (ends_held != 4'd0) | (accept & in_end);
+  // or a block's last beat is in the buffer or at the pins. A beat taken
+  // into an empty buffer in that cycle belongs to the transfer already under
+  // way, because a first beat is never written in the management cycle.
+  // A last beat at the pins can append in the next cycle only if it is
+  // written there, so it calls for a read only when the buffer drains and
+  // its bank owns that cycle's slot. That chance is known from flip-flops.
+  assign lookahead_buffered = held_append | (ends_held != 4'd0);
+  assign lookahead_chance   = enq_ready & drained & (in_beat[1:0] == owned_bank + 2'd1);
+  assign lookahead_end      = accept & in_end & lookahead_chance;
   assign lookahead_possible = held_append | (ends_held != 4'd0) | enq_ready;
   assign lookahead_queue    = held_append ? held_queue : ((used != 4'd0) ? head_queue : in_queue);
 
@@ -407,6 +418,44 @@ module vqm_enqueue_port #(
       borrow_beat   <= start_next ? 3'd0 : borrow_beat + 3'd1;
     end
   end
+
+  // ==========================================================================
+  // Append request, a cycle ahead
+  // ==========================================================================
+
+  // The block, beat count and candidate flag of an append are given for the
+  // next cycle, so that the queue manager registers the owner's, and the
+  // link write data, the age command and the lane selects that they drive to
+  // the tiles start from flip-flops. The head entry of the next cycle is the
+  // one after this cycle's write, or the beat at the pins when the buffer
+  // drains. Only the candidate flag needs the pins, which pick one of its
+  // outcomes at the end.
+  logic [2:0]               read_pointer_next;
+  logic [9:0]               head_block_next;
+  logic [2:0]               head_beat_next;
+  logic                     head_end_kept;
+  logic                     head_slot_next;
+  logic [OUTCOMES-1:0]      case_candidate;
+
+  assign read_pointer_next = writing ? read_pointer_plus : read_pointer;
+  assign head_block_next   = drained ? beat_block : entry_block[read_pointer_next];
+  assign head_beat_next    = drained ? in_beat : entry_beat[read_pointer_next];
+  assign head_end_kept     = ~drained & entry_end[read_pointer_next];
+  assign head_slot_next    = (phase + 2'd1 + 2'(PORT) == head_beat_next[1:0]);
+
+  always_comb begin
+    for (int c = 0; c < OUTCOMES; c++) begin
+      case_candidate[c] = held_append_next
+                        | ((case_used[c] != 4'd0)
+                           & ~(case_start[c] | borrow_busy)
+                           & head_slot_next
+                           & (head_end_kept | (drained & case_end[c])));
+    end
+  end
+
+  assign next_candidate = case_candidate[outcome];
+  assign next_block     = held_append_next ? held_number_next : head_block_next;
+  assign next_count     = held_append_next ? held_count_next : head_beat_next;
 
   // ==========================================================================
   // Ready

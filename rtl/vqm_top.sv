@@ -259,11 +259,13 @@ module vqm_top #(
   logic [1:0]         write_valid;
   logic [1:0][10:0]   write_addr;
   logic [1:0][127:0]  write_data;
-  logic [1:0]         append_candidate;
+  logic [1:0]         next_candidate;
   logic               append_ready;
-  logic [1:0][9:0]    append_block;
-  logic [1:0][2:0]    append_count;
-  logic [1:0]         lookahead_valid;
+  logic [1:0][9:0]    next_block;
+  logic [1:0][2:0]    next_count;
+  logic [1:0]         lookahead_buffered;
+  logic [1:0]         lookahead_chance;
+  logic [1:0]         lookahead_end;
   logic [1:0]         lookahead_possible;
   logic [1:0][7:0]    lookahead_queue;
   logic [1:0]         append_commit;
@@ -309,10 +311,12 @@ module vqm_top #(
       .write_valid        (write_valid[e]),
       .write_addr         (write_addr[e]),
       .write_data         (write_data[e]),
-      .append_candidate   (append_candidate[e]),
-      .append_block       (append_block[e]),
-      .append_count       (append_count[e]),
-      .lookahead_valid    (lookahead_valid[e]),
+      .next_candidate     (next_candidate[e]),
+      .next_block         (next_block[e]),
+      .next_count         (next_count[e]),
+      .lookahead_buffered (lookahead_buffered[e]),
+      .lookahead_chance   (lookahead_chance[e]),
+      .lookahead_end      (lookahead_end[e]),
       .lookahead_possible (lookahead_possible[e]),
       .lookahead_queue    (lookahead_queue[e]),
       .append_ready       (append_ready),
@@ -340,6 +344,7 @@ module vqm_top #(
   logic [1:0]         deq_last;
   logic [1:0]         deq_empty;
   logic [1:0]         head_read;
+  logic [1:0]         head_read_slot;
   logic [1:0]         head_read_held;
   logic [1:0][7:0]    head_read_queue;
   logic [1:0]         decide;
@@ -382,6 +387,7 @@ module vqm_top #(
       .deq_last        (deq_last[d]),
       .deq_empty       (deq_empty[d]),
       .head_read       (head_read[d]),
+      .head_read_slot  (head_read_slot[d]),
       .head_read_held  (head_read_held[d]),
       .head_read_queue (head_read_queue[d]),
       .decide          (decide[d]),
@@ -455,15 +461,18 @@ module vqm_top #(
     .clk                (clk),
     .rst                (rst),
     .phase              (phase),
-    .append_candidate   (append_candidate),
-    .append_block       (append_block),
-    .append_count       (append_count),
-    .lookahead_valid    (lookahead_valid),
+    .next_candidate     (next_candidate),
+    .next_block         (next_block),
+    .next_count         (next_count),
+    .lookahead_buffered (lookahead_buffered),
+    .lookahead_chance   (lookahead_chance),
+    .lookahead_end      (lookahead_end),
     .lookahead_possible (lookahead_possible),
     .lookahead_queue    (lookahead_queue),
     .append_ready       (append_ready),
     .append_commit      (append_commit),
     .head_read          (head_read),
+    .head_read_slot     (head_read_slot),
     .head_read_held     (head_read_held),
     .head_read_queue    (head_read_queue),
     .decide             (decide),
@@ -1054,11 +1063,19 @@ module vqm_top #(
   // Overflow engine
   // ==========================================================================
 
-  logic axi_awvalid_engine;
-  logic axi_wvalid_engine;
-  logic axi_arvalid_engine;
-  logic axi_bready_engine;
-  logic axi_rready_engine;
+  logic         axi_awvalid_engine;
+  logic         axi_wvalid_engine;
+  logic         axi_wready_engine;
+  logic [127:0] axi_wdata_engine;
+  logic         axi_wlast_engine;
+  logic         axi_arvalid_engine;
+  logic         axi_bready_engine;
+  logic         axi_rvalid_engine;
+  logic         axi_rready_engine;
+  logic [3:0]   axi_rid_engine;
+  logic [127:0] axi_rdata_engine;
+  logic [1:0]   axi_rresp_engine;
+  logic         axi_rlast_engine;
 
   vqm_overflow_engine u_engine (
     .clk                 (clk),
@@ -1120,10 +1137,10 @@ module vqm_top #(
     .axi_awsize          (axi_awsize),
     .axi_awburst         (axi_awburst),
     .axi_wvalid          (axi_wvalid_engine),
-    .axi_wready          (axi_wready),
-    .axi_wdata           (axi_wdata),
+    .axi_wready          (axi_wready_engine),
+    .axi_wdata           (axi_wdata_engine),
     .axi_wstrb           (axi_wstrb),
-    .axi_wlast           (axi_wlast),
+    .axi_wlast           (axi_wlast_engine),
     .axi_bvalid          (axi_bvalid),
     .axi_bready          (axi_bready_engine),
     .axi_bid             (axi_bid),
@@ -1135,18 +1152,48 @@ module vqm_top #(
     .axi_arlen           (axi_arlen),
     .axi_arsize          (axi_arsize),
     .axi_arburst         (axi_arburst),
-    .axi_rvalid          (axi_rvalid),
+    .axi_rvalid          (axi_rvalid_engine),
     .axi_rready          (axi_rready_engine),
-    .axi_rid             (axi_rid),
-    .axi_rdata           (axi_rdata),
-    .axi_rresp           (axi_rresp),
-    .axi_rlast           (axi_rlast)
+    .axi_rid             (axi_rid_engine),
+    .axi_rdata           (axi_rdata_engine),
+    .axi_rresp           (axi_rresp_engine),
+    .axi_rlast           (axi_rlast_engine)
   );
 
   assign axi_awvalid = axi_awvalid_engine & port_enable;
-  assign axi_wvalid  = axi_wvalid_engine & port_enable;
   assign axi_arvalid = axi_arvalid_engine & port_enable;
   assign axi_bready  = axi_bready_engine & port_enable & open;
-  assign axi_rready  = axi_rready_engine & port_enable & open;
+
+  // W and R register slices
+  // The slave's wready and rvalid arrive late in the cycle and reached deep
+  // engine state, so each channel passes a two-entry slice whose ready and
+  // valid come from flip-flops. Each slice adds one cycle to its channel.
+  vqm_register_slice #(
+    .WIDTH (129)
+  ) u_write_slice (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (port_enable),
+    .in_valid  (axi_wvalid_engine),
+    .in_ready  (axi_wready_engine),
+    .in_data   ({axi_wdata_engine, axi_wlast_engine}),
+    .out_valid (axi_wvalid),
+    .out_ready (axi_wready),
+    .out_data  ({axi_wdata, axi_wlast})
+  );
+
+  vqm_register_slice #(
+    .WIDTH (135)
+  ) u_read_slice (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (port_enable & open),
+    .in_valid  (axi_rvalid),
+    .in_ready  (axi_rready),
+    .in_data   ({axi_rid, axi_rdata, axi_rresp, axi_rlast}),
+    .out_valid (axi_rvalid_engine),
+    .out_ready (axi_rready_engine),
+    .out_data  ({axi_rid_engine, axi_rdata_engine, axi_rresp_engine, axi_rlast_engine})
+  );
 
 endmodule
