@@ -12,28 +12,31 @@ macros, in a strip eight times as long as it is tall.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at `fe1b022`, with the
-tile's outline (die 218.16 x 122.04 um, core 217.08 x 120.96 um).
+The design is **not signed off**. The RTL was frozen at `fe1b022`, with the
+tile's outline (die 218.16 x 122.04 um, core 217.08 x 120.96 um). Since
+then one timing round on the top's RTL (merged at `e7f77b4`, each change
+with its reason in its commit) has shortened the port paths' logic. It leaves the
+tile's RTL as it was.
 
-The tile has been taken to GDS four times (runs/tile_route.rst,
-runs/tile_second_pass.rst). The fourth pass gives SIGNOFF OPEN in a whole
-`signoff run`: 25 checks pass, DRC, LVS, IR, slew, hold, equivalence and
-gate-level simulation among them, and two stay open under their pending rows.
-Setup misses by 2.2 ps on one endpoint and by 5.1 ps on two output ports, and
-the bench catches 25 of 30 mutants, one short of the 85% bar. The five survivors act on
-nothing that a port shows within the specified reset length, as set out in
-`signoff/pending`.
+The tile has been taken to GDS five times (runs/tile_route.rst,
+runs/tile_second_pass.rst, runs/tile_eco.rst). The fifth pass is the fourth
+with a timing ECO round on the routed database. It gives SIGNOFF OPEN in a
+whole `signoff run`, with 26 checks passing, among them slack (setup
++3.2 ps, hold +8.6 ps), DRC, LVS, IR, slew, equivalence and gate-level
+simulation. Only the mutants stay open: the bench catches 25 of 30, one
+short of the 85% bar. The five survivors act on nothing that a port shows
+within the specified reset length, as set out in `signoff/pending`.
 
-The top was placed with the outer tiles' tie cells in the channels, which
-made its global routing converge (overflow 0, from 236,889 in a short
-diagnostic run), given its clock trees with the scan chains stitched again by
-clock leaf (2,899 hold buffers, from 9,507), and routed globally
-(runs/top_route.rst). Its detailed routing was stopped in its first
-iteration, so the top has no GDS and none of its layout checks ran. Its
-setup misses by 154 ps after repair, mostly on paths from input ports. The
-reset pipelines are now kept apart and their last stages placed beside the
-tiles, which turned the reset paths into the outer tiles from -208 ps to
-+79 ps or better at the clock tree. That change has not yet been routed.
+The top's third pass (runs/top_third_pass.rst) clocked the registers beside
+the tiles' reset pins from the tiles' own clock nets and repaired to
+-138.8 ps (TNS -10.7 ns), almost all of it on input-port paths. Global
+routing converged without overflow, but its timing fell to -766.8 ps. Its
+worst path shows hold buffers on an input-port path: the ports' budgets
+count from the registers' mean arrival, which the registers behind clock
+gates pull late, so the hold repair buffered port paths short of setup.
+Detailed
+routing was stopped, so the top has no GDS and none of its layout checks
+ran. The RTL round above has been measured on synthesis and placement only.
 
 Every miss stands in `signoff/pending` with its figure. Figures that rest on
 the SRAMs' typical-only timing views are estimates.
@@ -44,19 +47,19 @@ the SRAMs' typical-only timing views are estimates.
 | Read latency, worst case | at most 10 cycles | 9 | same |
 | Next-pointer round trip, banks 0 to 3 | 8 cycles, equal | 8, 8, 8, 8 | same |
 | Coverage, lines and branches | at least 90% | tile 100% and 100%, top 98.8% and 97.8% | `signoff run ... --only lock,design,bench,coverage,mutants` |
-| Mutants caught, tile | 85% (all), 70% (control) | 83.3% (25 of 30), control 85% | same, three attempts, survivors argued in `signoff/pending` |
-| Mutants caught, top | 85% (all), 70% (control) | 90% (27 of 30), control 85% | same |
-| Tile setup at SS, extracted (estimate) | 1.0 GHz, slack at least 0 | WNS -2.2 ps (1 endpoint), ports -5.1 ps (2) | `signoff run signoff/vqm_tile.toml`, fourth pass |
-| Tile hold at SS and FF, extracted (estimate) | slack at least 0 | +8.2 ps | same |
+| Mutants caught, tile | 85% (all), 70% (control) | 83.3% (25 of 30), control 85% | same, survivors argued in `signoff/pending` |
+| Mutants caught, top | 85% (all), 70% (control) | 93.3% (28 of 30), control 85% | same, RTL after the timing round |
+| Tile setup at SS, extracted (estimate) | 1.0 GHz, slack at least 0 | +3.2 ps | `signoff run signoff/vqm_tile.toml`, fifth pass (ECO) |
+| Tile hold at SS and FF, extracted (estimate) | slack at least 0 | +8.6 ps | same |
 | Tile slew, capacitance, DRC, LVS | as specified | pass | same |
 | Tile static IR drop | 1% (its share of 3%) | VDD 0.41%, VSS 0.39% | same |
 | Tile utilization | 54% at freeze | 53.94% placed, 54.60% routed (fourth pass) | `make check-utilization` |
 | SLVT share, tile | at most 25% | 0% (fourth pass) | `make check-slvt` |
 | Strip | 8:1, channels at most 10 um | 1,056.3 x 132.0 um, channels 4 to 6 um | `make floorplan-top` |
-| Top logic cells | at most 48,000 | 46,011 with buffers (synthesis) | `make synth-top` |
-| Top setup at SS after repair (estimate) | slack at least 0 | WNS -154.4 ps, TNS -20.7 ns, estimated wires | `make repair-top`, runs/top_route.rst |
-| Top global routing | no overflow | 0 | `make global-route-top`, runs/top_route.rst |
-| Top detailed routing, timing, IR, DRC, LVS | as specified | not run: detailed routing stopped | |
+| Top logic cells | at most 48,000 | 47,735 with buffers (synthesis, RTL after the timing round) | `make synth-top` |
+| Top setup at SS after repair (estimate) | slack at least 0 | WNS -138.8 ps, TNS -10.7 ns, estimated wires | `make repair-top`, runs/top_third_pass.rst |
+| Top global routing | no overflow | 0, with WNS -766.8 ps and hold -134.5 ps on its wires | `make global-route-top`, runs/top_third_pass.rst |
+| Top detailed routing, timing, IR, DRC, LVS | as specified | not run: detailed routing stopped | runs/top_third_pass.rst |
 | Flat timing and tile budgets | met in all four placements | not run on routed data | `make check-flat-timing check-tile-budgets` |
 | Scan shift, every chain | each chain's length and polarity | tile 8 of 8 (fourth routed tile), top 56 of 56 (placed top, first pass) | `make check-scan-shift-tile check-scan-shift-top` |
 | Control outputs after reset (four-state) | none unknown | tile 0 of 15 (fourth routed tile), top 0 of 18 (RTL and placed netlist) | `make check-four-state-tile check-four-state-top` |
