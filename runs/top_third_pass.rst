@@ -87,7 +87,7 @@ lanes, which failed by 178 ps at the clock tree, were within 14 ps.
 ==============
 
 Global routing converged without overflow. Its repair then started far below
-the figure of the repair stage, and its hold repair worsened setup::
+the figure of the repair stage::
 
     0* |  0 |    0 |  0 | 0 |  0 | +0.0% | -405.443 | -52074.1 | ... | 2885
  final |  1 | 1155 | 16 | 0 | 46 | +0.0% | -290.857 | -40653.7 | ... | 1776
@@ -107,12 +107,26 @@ passes fifteen hold buffers and ends at the tail SRAM's address::
 
 The input budget counts from the registers' mean arrival, which here is a
 register behind a clock gate at 769 ps, while the tail SRAM is clocked at
-612 ps. The ports' minimum input delay of 0 then leaves registers clocked
-after the mean short of hold at FF, and the hold repair, which may break
-setup, buffers the same port paths whose setup already fails. The gated
-registers' late arrival thus costs the ports twice. The difference between
-the repair's last figure (-290.9 ps) and the stage's report (-766.8 ps) was
-not explained in this pass.
+612 ps, and the path carries fifteen hold buffers.
+
+Most of the loss does not come from the stage's repair. A session of its
+own global-routed the repair stage's database with the same settings and
+read its timing before any repair::
+
+    === placement estimate
+    worst slack max -138.8
+    worst slack min 8.3
+    === global route estimate
+    worst slack max -670.9
+    worst slack min -154.5
+
+The global routes' parasitics alone thus cost about 530 ps of setup and
+160 ps of hold on an unchanged netlist, and the slews of up to 881 ps point
+at long routes, a ring clock buffer's net in the north channel among them.
+Which nets take the long routes was not found in this pass: that session
+stopped with a crash in ``report_clock_skew`` before it wrote the clock
+arrivals, and the difference between the repair's last figure (-290.9 ps)
+and the stage's report (-766.8 ps) was not explained either.
 
 Detailed routing of this database was stopped, since it could not give a
 routed top that closes or a GDS in the time left. No layout, IR, DRC or LVS
@@ -161,8 +175,10 @@ been taken through the clock tree or routing.
 ===========
 
 The next pass runs the top from synthesis with this RTL and the tile's ECO
-views. Its clock tree must bring the gated registers to the ungated ones
-without taking time from the gates' enables, for example by building each
-gated branch shallower or feeding it from a later point of the same branch,
+views. The gap between estimated and global-routed timing comes first: the
+clock arrivals and the worst nets' routed lengths are to be compared on the
+same database, and the estimate's wire model or the routing layers set so
+that repair sees the routed wires. The clock tree must also bring the gated
+registers to the ungated ones without taking time from the gates' enables,
 and the repair must not place hold buffers on port paths that fail setup.
 The decode into ``queue_valid`` needs its queue number registered.

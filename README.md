@@ -30,11 +30,9 @@ within the specified reset length, as set out in `signoff/pending`.
 The top's third pass (runs/top_third_pass.rst) clocked the registers beside
 the tiles' reset pins from the tiles' own clock nets and repaired to
 -138.8 ps (TNS -10.7 ns), almost all of it on input-port paths. Global
-routing converged without overflow, but its timing fell to -766.8 ps. Its
-worst path shows hold buffers on an input-port path: the ports' budgets
-count from the registers' mean arrival, which the registers behind clock
-gates pull late, so the hold repair buffered port paths short of setup.
-Detailed
+routing converged without overflow, but on its wires the same database
+read -670.9 ps before any repair, and -766.8 ps after the stage. The cause
+of that gap was not found in this pass. Detailed
 routing was stopped, so the top has no GDS and none of its layout checks
 ran. The RTL round above has been measured on synthesis and placement only.
 
