@@ -171,14 +171,41 @@ Head entries to ``queue_valid``     +5.9 ps       -12.6 ps
 Synthesis gives 47,735 cells against the limit of 48,000. This RTL has not
 been taken through the clock tree or routing.
 
-7 Next work
+7 The round's RTL through the clock tree
+========================================
+
+The round's RTL was then synthesized and taken through placement, the clock
+tree and repair (``make repair-top THREADS=8`` at commit ``b8668b8``, with
+the tile's ECO views). The figures compare with the third pass's repair
+stage, whose RTL predates the round.
+
+=========================== ================== ==================
+Figure                      RTL before round   RTL after round
+=========================== ================== ==================
+WNS at placement (ideal)    not run            +0.8 ps
+WNS after repair (SS)       -138.8 ps          -55.1 ps
+TNS after repair            -10.7 ns           -8.8 ns
+Hold WNS                    +8.3 ps            +7.3 ps
+Hold buffers in repair      3,742              4,293
+Instances                   61,853             64,072
+=========================== ================== ==================
+
+The worst groups after repair, read in a session of their own (whose mean
+arrival differs a little from the stage's), are ``s_deq_req_queue`` to the
+tail SRAM's address and the write buffers' match (-72.3 ps), ``s_deq_ready``
+to the dequeue ports' credits (-59.5 ps) and the owner-select register
+``last_turn`` to ``queue_valid`` (-48.0 ps, 149 endpoints). The setup repair
+alone had reached -36.6 ps before the hold repair.
+
+8 Next work
 ===========
 
-The next pass runs the top from synthesis with this RTL and the tile's ECO
-views. The gap between estimated and global-routed timing comes first: the
-clock arrivals and the worst nets' routed lengths are to be compared on the
-same database, and the estimate's wire model or the routing layers set so
-that repair sees the routed wires. The clock tree must also bring the gated
-registers to the ungated ones without taking time from the gates' enables,
-and the repair must not place hold buffers on port paths that fail setup.
-The decode into ``queue_valid`` needs its queue number registered.
+The next pass takes the round's RTL on from this repair. The gap between
+estimated and global-routed timing comes first: the clock arrivals and the
+worst nets' routed lengths are to be compared on the same database, and the
+estimate's wire model or the routing layers set so that repair sees the
+routed wires. The clock tree must also bring the gated registers to the
+ungated ones without taking time from the gates' enables, and the repair
+must not place hold buffers on port paths that fail setup. The decode into
+``queue_valid`` needs its queue number registered, and ``s_deq_req_queue``
+reaches the tail SRAM's address and the write buffers' match too late.

@@ -34,7 +34,8 @@ routing converged without overflow, but on its wires the same database
 read -670.9 ps before any repair, and -766.8 ps after the stage. The cause
 of that gap was not found in this pass. Detailed
 routing was stopped, so the top has no GDS and none of its layout checks
-ran. The RTL round above has been measured on synthesis and placement only.
+ran. The RTL round above was then taken through the clock tree and
+repair, where it gives -55.1 ps (TNS -8.8 ns) in place of -138.8 ps.
 
 Every miss stands in `signoff/pending` with its figure. Figures that rest on
 the SRAMs' typical-only timing views are estimates.
@@ -55,7 +56,7 @@ the SRAMs' typical-only timing views are estimates.
 | SLVT share, tile | at most 25% | 0% (fourth pass) | `make check-slvt` |
 | Strip | 8:1, channels at most 10 um | 1,056.3 x 132.0 um, channels 4 to 6 um | `make floorplan-top` |
 | Top logic cells | at most 48,000 | 47,735 with buffers (synthesis, RTL after the timing round) | `make synth-top` |
-| Top setup at SS after repair (estimate) | slack at least 0 | WNS -138.8 ps, TNS -10.7 ns, estimated wires | `make repair-top`, runs/top_third_pass.rst |
+| Top setup at SS after repair (estimate) | slack at least 0 | WNS -55.1 ps, TNS -8.8 ns, estimated wires (RTL after the timing round) | `make repair-top`, runs/top_third_pass.rst |
 | Top global routing | no overflow | 0, with WNS -766.8 ps and hold -134.5 ps on its wires | `make global-route-top`, runs/top_third_pass.rst |
 | Top detailed routing, timing, IR, DRC, LVS | as specified | not run: detailed routing stopped | runs/top_third_pass.rst |
 | Flat timing and tile budgets | met in all four placements | not run on routed data | `make check-flat-timing check-tile-budgets` |
