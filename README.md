@@ -13,9 +13,9 @@ macros, in a strip eight times as long as it is tall.
 ## Status
 
 The design is **not signed off**. The RTL was frozen at `fe1b022`, with the
-tile's outline (die 218.16 x 122.04 um, core 217.08 x 120.96 um). Since
-then one timing round on the top's RTL (merged at `e7f77b4`, each change
-with its reason in its commit) has shortened the port paths' logic. It leaves the
+tile's outline (die 218.16 x 122.04 um, core 217.08 x 120.96 um). Since then
+one timing round on the top's RTL (merged at `e7f77b4`, each change with its
+reason in its commit) has shortened the port paths' logic. It leaves the
 tile's RTL as it was.
 
 The tile has been taken to GDS five times (runs/tile_route.rst,
@@ -28,14 +28,14 @@ short of the 85% bar. The five survivors act on nothing that a port shows
 within the specified reset length, as set out in `signoff/pending`.
 
 The top's third pass (runs/top_third_pass.rst) clocked the registers beside
-the tiles' reset pins from the tiles' own clock nets and repaired to
--138.8 ps (TNS -10.7 ns), almost all of it on input-port paths. Global
-routing converged without overflow, but on its wires the same database
-read -670.9 ps before any repair, and -766.8 ps after the stage. The cause
-of that gap was not found in this pass. Detailed
-routing was stopped, so the top has no GDS and none of its layout checks
-ran. The RTL round above was then taken through the clock tree and
-repair, where it gives -55.1 ps (TNS -8.8 ns) in place of -138.8 ps.
+the tiles' reset pins from the tiles' own clock nets and repaired to -138.8
+ps (TNS -10.7 ns), almost all of it on input-port paths. Global routing
+converged without overflow, but on its wires the same database read -670.9
+ps before any repair, and -766.8 ps after the stage. The cause of that gap
+was not found in this pass. Detailed routing was stopped, so the top has no
+GDS and none of its layout checks ran. The RTL round above was then taken
+through the clock tree and repair, where it gives -55.1 ps (TNS -8.8 ns) in
+place of -138.8 ps.
 
 Every miss stands in `signoff/pending` with its figure. Figures that rest on
 the SRAMs' typical-only timing views are estimates.
