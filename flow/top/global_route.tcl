@@ -25,6 +25,20 @@ set_dont_use $dont_use_cells
 # Global routing
 # ============================================================================
 
+# The router in this release can take an edge's usage below zero when it
+# reroutes a net with a non-default rule incrementally. The eighth pass's
+# first repair round stopped on it (GRT-0229, usage 65535). The tree's root
+# nets lose their double-spacing rule before the first route, so that no
+# route or reroute takes that path.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+utl::info FLW 53 "$ndr_nets clock nets routed without their non-default rule"
+
 pin_access
 global_route_checked $top_dir/global_route_failed.odb -verbose \
     -congestion_iterations 100 -congestion_report_file $top_dir/congestion.rpt
