@@ -600,7 +600,7 @@ channel beside the tile's reset pins, so that the long way round the inner
 tiles lies between two of the top's registers. With one merged pipeline in
 the top region, the reset paths into the outer tiles were up to 208 ps short
 after the clock tree. The register that drives each tile's reset pin is
-clocked from the net of that tile's own clock pin, because on the top's
+clocked by the buffer that drives that tile's own clock pin, because on the top's
 register tree it stood at the end of a channel branch, up to 390 ps after the
 tile's registers, and its path into tile 3 was 288 ps short.
 
@@ -655,10 +655,15 @@ In the top the four tiles are sinks of the top's tree. Their timing models
 carry the tile's own insertion delay (131 ps at SS at the clock pin,
 earliest), and the tree builder balances the tiles' registers, through that
 delay, with the top's. The outer tiles are reached through the north
-channel. ``ring_clk`` is built the same way. Clock gates are sinks of the
-tree above them and roots of the branch below, so a gate is clocked earlier
-than its flip-flops by the depth of its own branch, which shortens the time
-left to its enable.
+channel. After the tree is built, each tile clock pin gets a BUFx12 of its
+own in the north channel beside the pin, so that the pin's slew does not
+depend on how the tree builder clustered the tiles. ``ring_clk`` is built
+the same way. Clock gates are sinks of the tree above them and roots of the
+branch below, so a gate is clocked earlier than its flip-flops by the depth
+of its own branch, which shortens the time left to its enable. The tree
+builder estimates that depth coarsely, so after the tree each gate is moved
+up the tree or given delay buffers until the mean arrival of its
+flip-flops lies within 15 ps of the median of the ungated flip-flops.
 
 The SDC sets no slew limit on clock paths. The sign-off command holds the
 slew at every clock pin at the typical corner to 60 ps, and the routed tile
