@@ -61,3 +61,8 @@ top_global_route_seventh,vqm_top,global route after routed repair round 2,-18.8,
 top_detail_route_sixth_iter10,vqm_top,detailed route iteration 10,,,,,61,,,top_sixth_pass.rst
 top_detail_route_sixth,vqm_top,detailed route (iteration 19),,,,,0,,,top_sixth_pass.rst
 top_final_sixth,vqm_top,finish (extracted SS setup / FF hold),-85.2,-19018.7,-23.0,,,135394,696929,top_sixth_pass.rst
+top_detail_route_seventh_iter9,vqm_top,detailed route iteration 9 (stopped),,,,,930,,,top_seventh_pass.rst
+top_repair_eighth,vqm_top,repair,-11.7,-36.8,7.2,,,,,top_eighth_pass.rst
+top_global_route_eighth_before_repair,vqm_top,global route before repair,-65.0,-6121.9,-43.8,0,,,,top_eighth_pass.rst
+top_global_route_eighth_round1,vqm_top,global route after routed repair round 1,-36.2,-332.6,-4.1,0,,,,top_eighth_pass.rst
+top_global_route_eighth,vqm_top,global route after routed repair round 2,-24.0,-147.7,10.0,0,,117337,65064,top_eighth_pass.rst

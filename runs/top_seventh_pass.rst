@@ -121,14 +121,60 @@ The tree builder's result turns on small changes in placement; a feed to
 the tiles' clock pins that the flow places itself, ahead of the tree
 builder, would take it out of its hands. Not yet tried.
 
-5 Open
+5 Detailed routing
+==================
+
+``make route-top THREADS=12`` ran on this database in the main checkout
+(commit ``284b1fd``, whose detailed route stage is that of ``b83d125``).
+It converged far more slowly than the sixth pass's and was stopped after
+iteration 9, 4 h 34 min in, once the eighth pass (runs/top_eighth_pass.rst)
+had replaced this clock tree. No routed database was written. The
+violations after each iteration are given below.
+
+=========  =========  ========  ===================
+Iteration  Seventh    Sixth     Seventh, elapsed
+=========  =========  ========  ===================
+0          29,885     28,330    37 min
+1          8,555      6,407     52 min
+2          7,443      5,704     35 min
+3          2,779      1,182     38 min
+4          1,846      628       21 min
+5          1,577      307       21 min
+6          1,199      240       17 min
+7          1,034      210       15 min
+8          1,001      149       19 min
+9          930        103       18 min
+=========  =========  ========  ===================
+
+After iteration 9 the router reported, by layer, 177 eolKeepOut and 105
+short violations on M2, 100 and 44 on M3, and 150 and 42 on M4::
+
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0     37      0     23      0      1      0
+    EOL                 45      0     29      0     30      0      5      0      1
+    Metal Spacing       27      0     36      0     13      0      4      0      1
+    Short              105      7     44      1     42      2      6      1      5
+    eolKeepOut         177      0    100      0    150      0     30      0      6
+
+Iteration 9 used 29 min of processor time in 18 min, under two of the 12
+threads on average, so the remaining violations were in few places. The
+router writes no report before it ends, so those places are not known. A
+development probe counted the connected signal pins of the standard cells
+in every 10 um square of the stage's database: the densest squares hold
+1,905 pins (1,965 in the sixth pass), so cell and pin density do not
+explain the difference. The sixth pass ran one repair round on routed
+wires and this pass two, each ending with an incremental route, whose
+guides the detailed router follows; that is not yet checked.
+
+6 Open
 ======
 
-- Detailed routing of this database (next pass), then fill, GDS and a
-  whole sign-off run. The ECO stage keeps no round for now.
+- The cause of the slow detailed routing (section 5), which the eighth
+  pass, on the same placement, may meet too.
 - The dequeue ports' request to the head and tail stores (-18.8 ps) and
   the tail store to tile 2 (-17.9 ps).
-- The clock tree's dependence on the tree builder's macro tree (section 4).
+- The clock tree's dependence on the tree builder's macro tree (section
+  4), which the eighth pass takes up.
 - The tile's detailed routing and the ECO rounds of both levels still take
   a missing router report as a clean route (``require_clean_routing`` in
   flow/common/openroad.tcl); the top's detailed route stage stops on one

@@ -1,0 +1,139 @@
+.. ===========================================================================
+.. top_eighth_pass.rst : eighth pass of vqm_top, clock tree to global route
+.. ===========================================================================
+
+========================
+Top eighth pass
+========================
+
+1 Flow
+======
+
+The eighth pass changes the top's clock tree stage and global route stage
+and runs the top from the clock tree stage to the end of the global route
+stage: ``make global-route-top THREADS=3`` from a second checkout at the
+design inputs of the seventh pass (RTL, netlist, floorplan and placement
+unchanged, commit ``284b1fd``) with the clock tree stage of ``0ff3cd7``
+and the global route stage of ``75e8663``. It ran beside
+the seventh pass's detailed routing at 12 threads. Timing is at SS for
+setup and FF for hold, against constraints/vqm_top.func.sdc. Figures
+marked as probes come from development scripts that read a stage's
+database, not from the flow.
+
+2 Faults in the seventh pass's clock tree
+=========================================
+
+The seventh pass's clock tree stage left three faults that its sign-off
+checks would see.
+
+- Tile clock pins. The tree builder put tile 0's and tile 1's clock pins
+  on one leaf net (``clknet_leaf_3_clk``, a BUFx8 driving both pins
+  220 um apart), and tile 3's on a repeater's net. At the global route
+  stage the tiles' clock pins had 153 to 262 ps of slew at SS. The tile
+  reset stages hang on the same nets and saw 101 to 199 ps at TT against
+  the clock slew limit of 60 ps (a probe with placement parasitics).
+- Clock gates. The 57 clock gates hang on the macro tree with the tiles,
+  and the tree builder balances each by its own estimate of the gated
+  branch below it. A probe of the repair stage's database grouped the
+  10,387 register clock pins by the gate above them. Within a group the
+  arrivals spread by 5 to 10 ps, but the groups' means lay from 650 to
+  783 ps against 705 ps for the ungated registers. At the global route
+  stage the register arrivals' 10th to 90th percentile spanned 679 to
+  785 ps. Port budgets count from the mean arrival, so the port registers
+  among the late and early groups fail the port skew limit (the sixth
+  pass: 58.8 ps against 50 ps), and a port path into an early register
+  loses the difference (``s_deq_req_queue[1]`` to ``u_head.match[3]``,
+  captured 98 ps before the mean, -18.8 ps).
+- Scan inputs. The clock tree stage stitches the top's chains again by
+  clock leaf, and in doing so removes their input buffers with the old
+  nets. The chains' first flops then hang on their ports, which the
+  sign-off electrical check fails where no hold buffer was added later
+  (``scan_in[43]``, ``scan_in[46]`` and ``scan_in[53]`` in the sixth
+  pass).
+
+3 Changes
+=========
+
+- Each tile clock pin (``clk`` and ``ring_clk`` of the four tiles) gets a
+  BUFx12 of its own in the north channel, beside the pin, which also
+  clocks the tile's reset stages.
+- Clock gate balance. After the tree, a gate whose group is late is fed
+  from a tap buffer beside the driver of a net higher up, and then up to
+  six passes move each gate off the ungated registers' median by more
+  than 15 ps one step: a delay buffer beside the gate is added or
+  removed, or the tap moves up a level. The stage prints each pass::
+
+    [INFO FLW-0052] clock gates against the ungated registers' 710.3 ps: worst 84.1 ps, 43 over 15 ps
+    [INFO FLW-0052] clock gates against the ungated registers' 710.3 ps: worst 58.5 ps, 33 over 15 ps
+    [INFO FLW-0052] clock gates against the ungated registers' 710.3 ps: worst 35.6 ps, 20 over 15 ps
+    ...
+    [INFO FLW-0052] clock gates against the ungated registers' 710.3 ps: worst 16.8 ps, 1 over 15 ps
+
+  After legalization a probe of the stage's database puts every group
+  within -11.5 to +14.3 ps of the median. Three earlier forms were run
+  and not kept. Moving each gate at once by an estimated number of 24 ps
+  buffers, with the gate joining the higher net directly, left the groups
+  at -4.6 to +44.6 ps, since the nets that gates joined slowed down for
+  every gate on them. The same with a tap buffer beside the higher net's
+  driver left -12 to +37 ps, since a tap driving the wire to the gate
+  took about 55 ps, not 24. One level up the tree a pass, without a tap,
+  swung between a worst of 40 and 57 ps over eight passes.
+- The top chains' 24 scan inputs are buffered again beside their ports
+  after the restitch.
+- Global route stage. The first run of the stage stopped in its first
+  repair round, in the incremental route::
+
+    [INFO GRT-0009] rerouting 22558 nets.
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (899, 219) usage=65535 limit=3400
+
+  A usage of 65535 is an unsigned counter taken below zero, not
+  congestion, and such underflows have been traced to the router's cost
+  for nets with a non-default rule. The stage now takes the
+  double-spacing rule off the tree's 166 root nets before the first
+  route.
+
+4 Results by stage
+==================
+
+The register clock arrivals at SS (minimum, 10th, 50th and 90th
+percentile, maximum) and the timing at each stage are given below. The
+rows marked routed are from the global route stage before its repair
+rounds.
+
+=============================  ===============================  ===============================
+Stage                          Seventh pass                     Eighth pass
+=============================  ===============================  ===============================
+Repair, arrivals (ps)          465, 670, 707, 763, 882          485, 697, 707, 717, 882
+Repair, WNS / TNS / hold       -14.6 ps, -0.21 ns, +7.2 ps      -11.7 ps, -0.04 ns, +7.2 ps
+Repair, hold buffers           896                              1,049
+Routed, arrivals (ps)          476, 679, 720, 785, 943          502, 711, 726, 744, 974
+Tile clock pin slew at SS      153 to 262 ps                    20 to 23 ps
+Routed, WNS / TNS / hold       -130.8 ps, -11.2 ns, -38.4 ps    -65.0 ps, -6.1 ns, -43.8 ps
+End of stage                   -18.8 ps, -0.17 ns, +10.0 ps     -24.0 ps, -0.15 ns, +10.0 ps
+=============================  ===============================  ===============================
+
+The global route stage ends with no overflow and 65,064 instances. Round
+1 ended at -36.2 ps, TNS -0.33 ns and hold -4.1 ps, and round 2 at the
+figures above. The register arrivals' 10th to 90th percentile at the
+stage's end span 34 ps (716.6 to 750.7 ps), against 106 ps in the
+seventh pass. The worst paths are the south dequeue port's request queue
+number to the head and tail stores' write-buffer match and the
+descriptor SRAMs (``s_deq_req_queue[7]`` to ``u_head.match[0]``,
+-24.0 ps, and to ``u_tail.match[3]``, -20.0 ps); the tail store's
+``oldest`` pointer to tile 2, at -17.9 ps in the seventh pass, is no
+longer among the five worst. Slew was not read at the stage's end.
+
+With the root nets' rule taken off, global routing before repair took
+3 min 44 s and 727,041 um of wire (seventh pass 4 min 38 s and
+730,266 um), and gave WNS -65.0 ps, against -125.1 ps in the run that
+kept the rule and stopped in round 1. The two runs share the clock tree
+and repair stages, so the difference is the route alone, which shows how
+far the estimate at this stage rests on one route of the clock nets.
+
+5 Open
+======
+
+- Detailed routing of this database, then fill, GDS and a whole sign-off
+  run.
+- The clock tree with the root nets' double-spacing rule taken off has
+  not been through detailed routing.

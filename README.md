@@ -52,7 +52,24 @@ repairs twice on routed wires with the tile's slew margins (`97f1dc4`).
 Its global route stage ends at WNS -18.8 ps, TNS -0.17 ns and hold
 +10.0 ps with no pin over the slew limit (sixth pass -52.8 ps, -9.4 ns,
 +0.4 ps, 35 pins). Its clock tree came out 75 to 80 ps later than the
-sixth pass's, which the record sets out. Its detailed routing is next.
+sixth pass's, which the record sets out. Its detailed routing converged
+far more slowly than the sixth pass's (930 violations after iteration 9,
+against 103) and was stopped after 4 h 34 min; the cause is not yet
+known.
+
+The eighth pass (runs/top_eighth_pass.rst) builds the top's clock tree
+again on the same placement (`0ff3cd7`). Each tile clock pin gets a
+buffer of its own, which also clocks the tile's reset stages, so the
+tiles' clock pins see 20 to 23 ps of slew at SS instead of 153 to 262 ps.
+The clock gates' register groups, which the tree builder left up to
+84 ps from the ungated registers, are balanced to within -11.5 to
++14.3 ps, and the top chains' scan inputs are buffered again after the
+restitch. The global route stage takes the tree's non-default rule off
+its root nets (`75e8663`), since the router's incremental route stopped
+on an underflow with it. The registers' clock arrivals at the global
+route stage now span 34 ps from the 10th to the 90th percentile (seventh
+pass 106 ps), and the stage ends at WNS -24.0 ps, TNS -0.15 ns and hold
++10.0 ps. Its detailed routing is next.
 
 Every miss stands in `signoff/pending` with its figure. Figures that rest on
 the SRAMs' typical-only timing views are estimates.
@@ -74,8 +91,8 @@ the SRAMs' typical-only timing views are estimates.
 | Strip | 8:1, channels at most 10 um | 1,056.3 x 132.0 um, channels 4 to 6 um | `make floorplan-top` |
 | Top logic cells | at most 48,000 | 47,672 with buffers (synthesis of the seventh pass's RTL) | `make synth-top` |
 | Top setup at SS after repair (estimate) | slack at least 0 | seventh pass WNS -14.6 ps, TNS -0.21 ns, hold +7.2 ps (sixth -88.6 ps), estimated wires | `make repair-top`, runs/top_seventh_pass.rst |
-| Top global routing | no overflow | 0. Seventh pass: WNS -130.8 ps and hold -38.4 ps before repair, -18.8 ps (TNS -0.17 ns) and +10.0 ps at the stage's end (sixth pass -52.8 ps, -9.4 ns, +0.4 ps) | `make global-route-top`, runs/top_seventh_pass.rst |
-| Top detailed routing | no violation | sixth pass 0 after iteration 19 (4 h 49 min) | `make route-top THREADS=12`, runs/top_sixth_pass.rst |
+| Top global routing | no overflow | 0. Eighth pass: WNS -65.0 ps and hold -43.8 ps before repair, -24.0 ps (TNS -0.15 ns) and +10.0 ps at the stage's end (seventh pass -18.8 ps, -0.17 ns, +10.0 ps) | `make global-route-top`, runs/top_eighth_pass.rst |
+| Top detailed routing | no violation | sixth pass 0 after iteration 19 (4 h 49 min); seventh pass 930 after iteration 9, stopped | `make route-top THREADS=12`, runs/top_sixth_pass.rst, runs/top_seventh_pass.rst |
 | Top setup and hold at SS and FF, extracted (estimate) | slack at least 0 | sixth pass WNS -85.2 ps, TNS -19.0 ns, hold -23.0 ps, 99 pins over the slew limit (flow's report, not the sign-off run) | `make gds-top`, runs/top_sixth_pass.rst |
 | Top IR, DRC, LVS, gate-level simulation | as specified | sixth pass: gate-level simulation, equivalence, grid, power, macros, routing and SDC pass; static IR VDD 1.75%, VSS 1.65%; the GDS placed the mirrored tiles 2 and 3 wrongly (fixed in `9f20042`, not yet through the checks), so LVS fails and DRC and IR do not stand; the whole run was still running when this was written | `signoff run signoff/vqm_top.toml`, runs/top_sixth_pass.rst |
 | Flat timing, tile budgets, clock skew | met | sixth pass, routed: fail 5, 58 and 20 items (runs/top_sixth_pass.rst, section 7) | `make check-flat-timing check-tile-budgets check-clock-skew` |
