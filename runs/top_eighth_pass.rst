@@ -130,6 +130,18 @@ kept the rule and stopped in round 1. The two runs share the clock tree
 and repair stages, so the difference is the route alone, which shows how
 far the estimate at this stage rests on one route of the clock nets.
 
+A development probe routed the stage's database again from scratch with
+the stage's settings, at 8 threads, as for the seventh pass. That route
+gives WNS -131.3 ps, TNS -0.74 ns and hold +0.1 ps, with 40 failing setup
+endpoints (seventh pass -75.5 ps, -0.55 ns, 31) and 11 pins over the slew
+limit, the worst at 450 ps. The worst six endpoints are again the one net
+from tile 1's ``ret_out_cand_age[1]`` to the overflow engine's
+``pick_index`` (-131.3 to -28.8 ps), which passes in the stage's own
+route. Next come two enqueue-side paths into tile 2's forward lanes
+(-58.6 and -55.9 ps) and tile 2's return data to ``s_deq_data[58]``
+(-26.7 ps). Detailed routing follows the stage's own guides, not this
+route.
+
 5 Open
 ======
 
@@ -137,3 +149,5 @@ far the estimate at this stage rests on one route of the clock nets.
   run.
 - The clock tree with the root nets' double-spacing rule taken off has
   not been through detailed routing.
+- The candidate-age net from tile 1 to the overflow engine, which a fresh
+  route leaves 131 ps short with 450 ps of slew (section 4).
