@@ -20,18 +20,115 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_dont_use $dont_use_cells
 
 # ============================================================================
+# Slew drivers
+# ============================================================================
+
+# The round's repair sizes for timing only, and buffering needs global
+# routes, so each driver of a pin over its slew limit (eight at SS in the
+# eighth pass's first GDS, inverters and buffers on long wires) gets the next
+# drive strength of its family. The report is read whole: a line that is
+# neither a violation nor one of its headings stops the stage.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 2
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} continue
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+            lappend pins $pin
+            continue
+        }
+        utl::error FLW 57 "slew report line not understood: $line"
+    }
+    return $pins
+}
+
+# The next larger master of an instance's family (INVx3 to INVx4, BUFx2 to
+# BUFx3), else the same cell at the lower threshold, or "" if neither exists.
+proc next_drive {master} {
+    global dont_use_cells
+    set names {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            set excluded 0
+            foreach pattern $dont_use_cells {
+                if {[string match $pattern $name]} { set excluded 1 }
+            }
+            if {!$excluded} { lappend names $name }
+        }
+    }
+    set best ""
+    if {[regexp {^([A-Z0-9]+)x([0-9]+)f?(_.*)$} $master -> family drive suffix]} {
+        set best_drive 0
+        foreach name $names {
+            if {![regexp "^${family}x(\[0-9\]+)f?${suffix}\$" $name -> size]} continue
+            if {$size <= $drive || ($best ne "" && $size >= $best_drive)} continue
+            set best $name
+            set best_drive $size
+        }
+    }
+    if {$best eq "" && [regsub {_R$} $master _L faster] && $faster in $names} {
+        set best $faster
+    }
+    return $best
+}
+
+# Up to three passes, since a larger driver on a long wire may still be
+# over the limit.
+proc upsize_slew_drivers {} {
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set pins [slew_violators]
+        set count 0
+        foreach pin $pins {
+            set cell   [get_cells -of_objects [get_pins $pin]]
+            set master [next_drive [get_property $cell ref_name]]
+            if {$master eq ""} {
+                utl::warn FLW 58 "$pin: no larger or faster master for [get_property $cell ref_name]"
+                continue
+            }
+            replace_cell [get_full_name $cell] $master
+            incr count
+        }
+        utl::info FLW 58 "slew pass $pass: [llength $pins] pins over the limit, $count drivers upsized"
+        if {$count == 0} break
+    }
+}
+
+# ============================================================================
 # Repair rounds
 # ============================================================================
 
-# The closure settings' eco_rounds of 0 holds here too. The sixth pass's
-# global route stage ends at WNS -52.8 ps and TNS -9.4 ns, beyond what the
-# round's sizing and threshold swaps can recover, and the round would run a
-# second detailed route of the top before its first GDS and sign-off run.
-# A round is for a routed top whose misses are a few picoseconds.
+# These replace the closure settings' eco_rounds of 0, which stay there only
+# because the clock tree and routing stages depend on that file. A round
+# repairs by sizing and threshold swaps and routes again only the nets whose
+# pins changed, so it is for a routed top whose misses are a few
+# picoseconds, as the tile's round was.
+set eco_rounds       1
+set eco_setup_margin 10
+set eco_hold_margin  0
+# Every failing endpoint is repaired, as in the global route stage's routed
+# rounds.
+set repair_tns $routed_repair_tns
+
+# The round's global route of the touched nets left one M4 edge one track
+# over (GRT-0116, in a development run of this stage on the eighth pass's
+# routed database) and stopped. The global route stage routes with
+# -allow_congestion, and the round's detailed route and its check of the
+# routing stand behind it, so the round's full route is given that option
+# too. The incremental start and end take no such option.
+rename global_route eco_global_route
+proc global_route {args} {
+    if {"-start_incremental" in $args || "-end_incremental" in $args} {
+        return [eco_global_route {*}$args]
+    }
+    return [eco_global_route {*}$args -allow_congestion]
+}
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-    eco_round $rcx_rules [list $setup_margin $hold_margin] \
-        $top_dir/eco_$round.spef {SS FF} $top_dir/eco_drc_$round.rpt {} join_top_region
+    eco_round $rcx_rules [list $eco_setup_margin $eco_hold_margin] \
+        $top_dir/eco_$round.spef {SS FF} $top_dir/eco_drc_$round.rpt upsize_slew_drivers join_top_region
 }
 
 check_placement -verbose
