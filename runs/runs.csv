@@ -66,3 +66,6 @@ top_repair_eighth,vqm_top,repair,-11.7,-36.8,7.2,,,,,top_eighth_pass.rst
 top_global_route_eighth_before_repair,vqm_top,global route before repair,-65.0,-6121.9,-43.8,0,,,,top_eighth_pass.rst
 top_global_route_eighth_round1,vqm_top,global route after routed repair round 1,-36.2,-332.6,-4.1,0,,,,top_eighth_pass.rst
 top_global_route_eighth,vqm_top,global route after routed repair round 2,-24.0,-147.7,10.0,0,,117337,65064,top_eighth_pass.rst
+top_detail_route_eighth,vqm_top,detailed route (iteration 32),,,,,0,,,top_eighth_pass.rst
+top_final_eighth,vqm_top,finish (extracted SS setup / FF hold),-23.8,-346.0,-0.7,,,135394,693186,top_eighth_pass.rst
+top_signoff_eighth,vqm_top,signoff run (output setup SS / hold FF),-26.0,,-2.8,,,,,top_eighth_pass.rst

@@ -142,12 +142,102 @@ route. Next come two enqueue-side paths into tile 2's forward lanes
 (-26.7 ps). Detailed routing follows the stage's own guides, not this
 route.
 
-5 Open
+5 Detailed routing and GDS
+==========================
+
+``make route-top THREADS=12`` in the main checkout at ``b0f1063`` (the
+eighth pass's stages, build at its global route database). Violations after
+each iteration::
+
+    27,778  7,602  6,595  1,960  1,114  791  577  446  414  299  179  161
+    149  123  102  66  59  88  49  37  32  20  15  15  15  15  14  14  1  1
+    1  1  0
+
+The router ended with no violation after its 33rd iteration, in 3 h 30 min
+(3 h 37 min for the make step; the sixth pass took 4 h 49 min and 20
+iterations, the seventh was stopped at 930 after 10). It wrote 627,884 um
+of wire and 671,848 vias, with a peak of 22.6 GB. The root nets without
+their double-spacing rule (section 3) routed clean.
+
+``make gds-top THREADS=12`` then ran the ECO stage without a round, the
+finish stage (fill, extraction, reports) and the stream, with the stream
+script of ``9f20042``, which also streamed the tile's GDS again. The finish
+stage's report on extracted wires (SS setup, FF hold)::
+
+    wns max -23.8
+    tns max -346.0
+    worst slack min -0.7
+    8 pins over the 320 ps slew limit, worst 385.8 ps at _44897_/Y
+
+The sixth pass's first GDS gave -85.2 ps, TNS -19.0 ns, hold -23.0 ps and
+99 pins. The layout picture is runs/vqm_top_final.png.
+
+6 Sign-off run
+==============
+
+``signoff run signoff/vqm_top.toml -j 12`` on this GDS, from the main
+checkout at ``b0f1063`` (without ``--record``), started 14:39 UTC. As the
+run printed them:
+
+- Verdict::
+
+    SIGNOFF FAIL vqm_top (not signed off): 22 passed; failed: rtl, drc, lvs; open: slack, clocks, electrical, levels, record
+
+- rtl, drc and lvs fail only on their pending rows (``nothing fails under
+  the pending row ...: remove the row``), which this record removes: the
+  GDS places the four tiles right and LVS traces every net to its pins,
+  and DRC judged 297 of the die's 1,484 windows with no marker outside the
+  18 rules that stock blocks break (214,153 markers there, not judged).
+- pass: lock, design, bench, size, structure, crossings, equiv, coverage,
+  placement, grid, parasitics, corners, gatesim, power, macros, mutants,
+  ir (static: VDD 1.77%, VSS 1.66% worst drop, from the run's logs),
+  exceptions, constrained, sdc, routing, goals.
+- slack: setup -23.8 ps at ``g_dequeue[0].u_port.credits[1]`` from
+  ``decide_queue[8]`` (35 of 22,737 endpoints, 0.23 ns in all); output
+  setup -26.0 ps at ``s_deq_data[42]`` from tile 2's ``ret_out_rsp_rdata``
+  (22 of 527 outputs); hold -2.8 ps at FF from ``scan_in[55]`` into
+  ``u_ring.register_value[36]`` (3 endpoints), in func and shift.
+- electrical: 8 pins over the 320 ps slew limit at SS in func and shift,
+  the worst ``_44897_/Y`` at 385.8 ps.
+- clocks: port register skew passes (sixth pass 58.8 ps against 50 ps);
+  clock slew at TT 64.2 ps against 60 ps at ``u_ring.status_ready`` (7 of
+  10,397 clock pins), in func and shift.
+- levels: the tile's GDS, streamed again with the script of ``9f20042``,
+  has not been judged by a run of the tile's own.
+- record: the run was made without ``--record``.
+
+``make check-ir-rails`` with this run's report and the tile's fifth pass
+run's report gives VDD 2.174% (tile 0.408 + top 1.765) and VSS 2.054%
+(tile 0.391 + top 1.663) against 3%: pass.
+
+The project's own checks on the routed top, beside the run
+(``make ... THREADS=3`` in the same checkout):
+
+- check-utilization and check-slvt pass; check-four-state-top passes;
+  check-scan-shift-top passes.
+- check-flat-timing fails 5 items: func SS setup -73.7 ps over 198
+  endpoints (through tiles 1 and 2's pins, -69.4 and -73.7 ps), hold
+  -8.5 ps at SS (1 endpoint) and -9.8 ps at FF (28 endpoints), and the same
+  hold in shift.
+- check-clock-skew fails 21 items. At SS: clk from tile 0 and tile 3 to
+  the top's three reset stages, -110.2 and -140.0 ps; clk between tiles 2
+  and 3, 71.1 ps; ring_clk between tiles 0 and 1, 94.9 ps, and tiles 2 and
+  3, 110.4 ps. FF alike.
+- check-tile-budgets fails 58 items, among them ring_in_ and fwd_in_ max
+  margins of -254.9 to -264.0 ps at SS and ring_out_ of tile 3 at
+  -990.3 ps.
+
+On extracted wires (a probe with the final SPEF at SS) the tiles' clk pins
+see 484.2, 506.1, 496.4 and 573.6 ps and their reset stages the same, the
+top's registers 706.5 ps on average. Tile 3's pin came 74 ps later than
+on the global route stage's estimate. The ninth pass
+(runs/top_ninth_pass.rst) balances the tiles and their reset stages.
+
+7 Open
 ======
 
-- Detailed routing of this database, then fill, GDS and a whole sign-off
-  run.
-- The clock tree with the root nets' double-spacing rule taken off has
-  not been through detailed routing.
-- The candidate-age net from tile 1 to the overflow engine, which a fresh
-  route leaves 131 ps short with 450 ps of slew (section 4).
+- The ECO stage's repair round (``36e2bcf``) on this routed database, and
+  a whole sign-off run on its GDS.
+- Clock slew at TT on 7 ring clock pins.
+- The flat checks (section 6): the ninth pass balances the tiles and their
+  reset stages and is not yet routed.

@@ -35,16 +35,11 @@ through the south channel. The sixth pass (runs/top_sixth_pass.rst) found
 the third, a wall of SRAMs across the east of the top region, and moved
 it to the region's edge (`a622ea7`). Its detailed routing ended with no
 violation after 19 iterations (4 h 49 min at 12 threads), and it is the
-top's first GDS. On extracted wires it gives WNS -85.2 ps, TNS -19.0 ns
-and hold -23.0 ps, with 99 pins over the slew limit; the worst paths are
-the queue manager's valid-bit read and write in one cycle. Its first
-whole `signoff run` was still running when this was written; the checks
-that had ended are in the record. That GDS placed the mirrored tiles 2
-and 3 with their origin, not their corner, at the DEF's point (the tile's
-LEF was given by a relative path that the stream did not find), so its
-LVS fails and its DRC and IR results do not stand; `9f20042` fixes the
-stream, and a GDS streamed with it has the tiles in place but has not
-been through the checks.
+top's first GDS. On extracted wires it gave WNS -85.2 ps, TNS -19.0 ns
+and hold -23.0 ps, with 99 pins over the slew limit. That GDS placed the
+mirrored tiles 2 and 3 with their origin, not their corner, at the DEF's
+point (the tile's LEF was given by a relative path that the stream did not
+find); `9f20042` fixes the stream.
 
 The seventh pass (runs/top_seventh_pass.rst) registers the valid-bit
 write (`3e35ba3`), keeps setup slack in the repair stage's hold repair and
@@ -59,17 +54,28 @@ known.
 
 The eighth pass (runs/top_eighth_pass.rst) builds the top's clock tree
 again on the same placement (`0ff3cd7`). Each tile clock pin gets a
-buffer of its own, which also clocks the tile's reset stages, so the
-tiles' clock pins see 20 to 23 ps of slew at SS instead of 153 to 262 ps.
-The clock gates' register groups, which the tree builder left up to
-84 ps from the ungated registers, are balanced to within -11.5 to
-+14.3 ps, and the top chains' scan inputs are buffered again after the
-restitch. The global route stage takes the tree's non-default rule off
-its root nets (`75e8663`), since the router's incremental route stopped
-on an underflow with it. The registers' clock arrivals at the global
-route stage now span 34 ps from the 10th to the 90th percentile (seventh
-pass 106 ps), and the stage ends at WNS -24.0 ps, TNS -0.15 ns and hold
-+10.0 ps. Its detailed routing is next.
+buffer of its own, the clock gates' register groups are balanced to within
+-11.5 to +14.3 ps of the ungated registers, and the top chains' scan inputs
+are buffered again after the restitch. The global route stage takes the
+tree's non-default rule off its root nets (`75e8663`). Its detailed routing
+ended with no violation after 33 iterations (3 h 30 min at 12 threads), and
+its GDS, at `b0f1063`, is the first whose tiles stand in place. Its whole
+`signoff run` gives SIGNOFF FAIL with 22 checks passing, among them DRC,
+LVS, IR (VDD 1.77%, VSS 1.66%), gate-level simulation and equivalence; rtl,
+drc and lvs fail only on pending rows that no longer apply and are removed.
+Open are slack (setup -23.8 ps on 35 endpoints, output setup -26.0 ps,
+hold -2.8 ps on 3 endpoints), electrical (8 pins over the slew limit),
+clocks (clock slew at TT 64.2 ps against 60 ps on 7 pins), levels (the
+tile's own run is open) and record (the run was made without `--record`).
+The flat checks fail: clock skew between the levels and between the tiles
+(up to 140 ps against 30 ps), tile budgets and flat timing. The ECO stage
+(`36e2bcf`) now runs one repair round on the routed top, with the slew
+drivers upsized first.
+
+The ninth pass (runs/top_ninth_pass.rst) balances the tiles' registers and
+their reset stages with the top's registers at SS and FF, in the repair
+stage, and ends its global route stage at WNS -8.5 ps, TNS -0.05 ns and
+hold +10.0 ps. Its detailed routing is next.
 
 Every miss stands in `signoff/pending` with its figure. Figures that rest on
 the SRAMs' typical-only timing views are estimates.
@@ -86,18 +92,18 @@ the SRAMs' typical-only timing views are estimates.
 | Tile hold at SS and FF, extracted (estimate) | slack at least 0 | +8.6 ps | same |
 | Tile slew, capacitance, DRC, LVS | as specified | pass | same |
 | Tile static IR drop | 1% (its share of 3%) | VDD 0.41%, VSS 0.39% | same |
-| Tile utilization | 54% at freeze | 53.94% placed, 54.60% routed (fourth pass); top region 52.35% routed (sixth pass) | `make check-utilization` |
-| SLVT share | at most 25% | tile 0% (fourth pass), top 0% of 55,583 cells (sixth pass, routed) | `make check-slvt` |
+| Tile utilization | 54% at freeze | 53.94% placed, 54.60% routed (fourth pass); top region 53.00% routed (eighth pass) | `make check-utilization` |
+| SLVT share | at most 25% | tile 0% (fourth pass), top 0% of 57,157 cells (eighth pass, routed) | `make check-slvt` |
 | Strip | 8:1, channels at most 10 um | 1,056.3 x 132.0 um, channels 4 to 6 um | `make floorplan-top` |
 | Top logic cells | at most 48,000 | 47,672 with buffers (synthesis of the seventh pass's RTL) | `make synth-top` |
 | Top setup at SS after repair (estimate) | slack at least 0 | seventh pass WNS -14.6 ps, TNS -0.21 ns, hold +7.2 ps (sixth -88.6 ps), estimated wires | `make repair-top`, runs/top_seventh_pass.rst |
-| Top global routing | no overflow | 0. Eighth pass: WNS -65.0 ps and hold -43.8 ps before repair, -24.0 ps (TNS -0.15 ns) and +10.0 ps at the stage's end (seventh pass -18.8 ps, -0.17 ns, +10.0 ps) | `make global-route-top`, runs/top_eighth_pass.rst |
-| Top detailed routing | no violation | sixth pass 0 after iteration 19 (4 h 49 min); seventh pass 930 after iteration 9, stopped | `make route-top THREADS=12`, runs/top_sixth_pass.rst, runs/top_seventh_pass.rst |
-| Top setup and hold at SS and FF, extracted (estimate) | slack at least 0 | sixth pass WNS -85.2 ps, TNS -19.0 ns, hold -23.0 ps, 99 pins over the slew limit (flow's report, not the sign-off run) | `make gds-top`, runs/top_sixth_pass.rst |
-| Top IR, DRC, LVS, gate-level simulation | as specified | sixth pass: gate-level simulation, equivalence, grid, power, macros, routing and SDC pass; static IR VDD 1.75%, VSS 1.65%; the GDS placed the mirrored tiles 2 and 3 wrongly (fixed in `9f20042`, not yet through the checks), so LVS fails and DRC and IR do not stand; the whole run was still running when this was written | `signoff run signoff/vqm_top.toml`, runs/top_sixth_pass.rst |
-| Flat timing, tile budgets, clock skew | met | sixth pass, routed: fail 5, 58 and 20 items (runs/top_sixth_pass.rst, section 7) | `make check-flat-timing check-tile-budgets check-clock-skew` |
-| Scan shift, every chain | each chain's length and polarity | tile 8 of 8 (fourth routed tile), top 56 of 56 (routed top, sixth pass) | `make check-scan-shift-tile check-scan-shift-top` |
-| Control outputs after reset (four-state) | none unknown | tile 0 of 15 (fourth routed tile), top 0 of 18 (RTL and routed netlist, sixth pass) | `make check-four-state-tile check-four-state-top` |
+| Top global routing | no overflow | 0. Eighth pass: WNS -24.0 ps (TNS -0.15 ns), hold +10.0 ps at the stage's end; ninth pass -8.5 ps (TNS -0.05 ns), +10.0 ps | `make global-route-top`, runs/top_eighth_pass.rst, runs/top_ninth_pass.rst |
+| Top detailed routing | no violation | eighth pass 0 after 33 iterations (3 h 30 min); sixth pass 0 after 20 (4 h 49 min) | `make route-top THREADS=12`, runs/top_eighth_pass.rst |
+| Top setup and hold at SS and FF, extracted (estimate) | slack at least 0 | eighth pass: setup -23.8 ps (35 endpoints), output setup -26.0 ps (22 outputs), hold -2.8 ps (3 endpoints), 8 pins over the slew limit, clock slew at TT 64.2 ps on 7 pins | `signoff run signoff/vqm_top.toml`, runs/top_eighth_pass.rst, section 6 |
+| Top IR, DRC, LVS, gate-level simulation | as specified | eighth pass: pass (DRC on 297 of 1,484 windows); static IR VDD 1.77%, VSS 1.66%; with the tile, VDD 2.17% and VSS 2.05% of 3% (`make check-ir-rails` on both runs' reports) | same |
+| Flat timing, tile budgets, clock skew | met | eighth pass, routed: fail 5, 58 and 21 items (runs/top_eighth_pass.rst, section 6) | `make check-flat-timing check-tile-budgets check-clock-skew` |
+| Scan shift, every chain | each chain's length and polarity | tile 8 of 8 (fourth routed tile), top 56 of 56 (routed top, eighth pass) | `make check-scan-shift-tile check-scan-shift-top` |
+| Control outputs after reset (four-state) | none unknown | tile 0 of 15 (fourth routed tile), top 0 of 18 (RTL and routed netlist, eighth pass) | `make check-four-state-tile check-four-state-top` |
 
 Open items stand in `signoff/pending`, each with its figure, and the later
 cases that the benches and models found are listed in
