@@ -72,7 +72,7 @@ $(TOP_DIR)/6_place.odb: $(TOP_DIR)/5_global.odb $(call sources,$(TOP_SDC) flow/t
 $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_place.odb $(TILE_VIEWS) $(call sources,flow/top/cts.tcl flow/top/closure.tcl flow/common/clock_tree.tcl flow/scan/scan.tcl)
 	$(call run_top_stage,cts,$<)
 
-$(TOP_DIR)/8_repair.odb: $(TOP_DIR)/7_cts.odb $(call sources,$(TOP_SDC) flow/top/repair.tcl flow/top/closure.tcl)
+$(TOP_DIR)/8_repair.odb: $(TOP_DIR)/7_cts.odb $(call sources,$(TOP_SDC) flow/top/repair.tcl flow/top/clock_balance.tcl flow/common/clock_tree.tcl flow/top/closure.tcl)
 	$(call run_top_stage,repair,$<)
 
 $(TOP_DIR)/9_global_route.odb: $(TOP_DIR)/8_repair.odb $(call sources,$(TOP_SDC) flow/top/global_route.tcl flow/top/closure.tcl)

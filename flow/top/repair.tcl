@@ -4,6 +4,8 @@
 
 source flow/top/setup.tcl
 source flow/top/closure.tcl
+source flow/common/clock_tree.tcl
+source flow/top/clock_balance.tcl
 
 read_top_checkpoint_corners $::env(CHECKPOINT) {SS FF}
 set_top_parasitic_estimates
@@ -27,8 +29,12 @@ set_propagated_clock [all_clocks]
 # which the 1 ns functional clock would overstate.
 unset_case_analysis [get_ports $scan_enable_port]
 set_false_path -setup -from [get_ports $scan_enable_port]
-estimate_parasitics -placement
 
+# The clock groups are balanced here, where both corners are loaded, and
+# the cells placed beside their handles are legalized with the repair's.
+balance_clock_groups [[ord::get_db] findMaster $clock_root_buffer] 10.0 20.0 8
+
+estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
 # Hold repair keeps setup slack. Allowed to spend it, the sixth pass took
