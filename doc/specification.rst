@@ -599,10 +599,14 @@ equal functions. The last stages of each tile's pipelines stand in the north
 channel beside the tile's reset pins, so that the long way round the inner
 tiles lies between two of the top's registers. With one merged pipeline in
 the top region, the reset paths into the outer tiles were up to 208 ps short
-after the clock tree. The register that drives each tile's reset pin is
-clocked by the buffer that drives that tile's own clock pin, because on the top's
-register tree it stood at the end of a channel branch, up to 390 ps after the
-tile's registers, and its path into tile 3 was 288 ps short.
+after the clock tree. The registers that drive a tile's reset pins of one
+clock are clocked by a buffer of their own beside them, fed from the net
+that feeds the tile's clock pin buffer. On the top's register tree they
+stood at the end of a channel branch, up to 390 ps after the tile's
+registers, and the path into tile 3 was 288 ps short. On the tile pin
+buffer's net they were clocked a tile's insertion (164 ps at SS) ahead of
+the registers that they drive. Their buffer is balanced with the other
+clock groups (Clock trees).
 
 Each reset must be held for 40 ns, four ``ring_clk`` periods. That is longer
 than the synchronizers (two cycles of their clock) and the reset pipelines
@@ -651,19 +655,37 @@ drive its address. The tile's tree starts at its north-edge ``clk`` pin. On
 the first routed tile the registers and SRAMs arrive between 148 and 234 ps
 at SS (run record of the tile's first pass to GDS).
 
-In the top the four tiles are sinks of the top's tree. Their timing models
-carry the tile's own insertion delay (131 ps at SS at the clock pin,
-earliest), and the tree builder balances the tiles' registers, through that
-delay, with the top's. The outer tiles are reached through the north
-channel. After the tree is built, each tile clock pin gets a BUFx12 of its
-own in the north channel beside the pin, so that the pin's slew does not
-depend on how the tree builder clustered the tiles. ``ring_clk`` is built
-the same way. Clock gates are sinks of the tree above them and roots of the
-branch below, so a gate is clocked earlier than its flip-flops by the depth
-of its own branch, which shortens the time left to its enable. The tree
-builder estimates that depth coarsely, so after the tree each gate is moved
-up the tree or given delay buffers until the mean arrival of its
-flip-flops lies within 15 ps of the median of the ungated flip-flops.
+In the top the four tiles are sinks of the top's tree. The outer tiles are
+reached through the north channel. After the tree is built, each tile clock
+pin gets a BUFx12 of its own in the north channel beside the pin, so that
+the pin's slew does not depend on how the tree builder clustered the tiles,
+and each tile's reset stages of one clock get one too (Resets).
+``ring_clk`` is built the same way. Clock gates are sinks of the tree above
+them and roots of the branch below, so a gate is clocked earlier than its
+flip-flops by the depth of its own branch, which shortens the time left to
+its enable.
+
+The tree builder balances these groups by coarse estimates, and the port
+budgets of both levels count from the mean clock arrival, so the repair
+stage balances each group with its clock's ungated flip-flops before it
+repairs timing, with SS and FF both loaded:
+
+- a clock gate's flip-flops, by their mean arrival;
+- a tile's registers, by the arrival at the tile's clock pin plus the
+  midpoint of the minimum and maximum clock tree paths of the tile's timing
+  view of that corner (164.3 ps at SS and 104.8 ps at FF behind ``clk``,
+  72.2 and 48.3 ps behind ``ring_clk``);
+- a tile's reset stages of one clock, by their mean arrival.
+
+A group's error is the mean of its errors at SS and FF against the median
+of its clock's ungated flip-flops. A late gate is fed from a tap buffer
+beside a driver higher up the tree; an early group gets delay buffers
+beside its gate or buffer; a late tile or reset stage with no delay buffer
+to lose delays its clock's whole register tree at the root. Passes repeat
+until every group lies within 10 ps. The tile paths run on the north
+channel's long wires, whose delay shrinks less at FF than the register
+tree's, so a tile group balanced on the mean is early at SS and late at FF
+by about the same amount.
 
 The SDC sets no slew limit on clock paths. The sign-off command holds the
 slew at every clock pin at the typical corner to 60 ps, and the routed tile
