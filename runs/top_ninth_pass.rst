@@ -104,7 +104,7 @@ Tile 3          -25.7 / +29.7             -38.0 / +29.5             -13.5 / +30.
 The tiles now lie within 28.5 ps of each other on ``ring_clk`` at SS
 (85 ps in the eighth pass), and the reset stages within 5 to 32 ps of the
 top's registers (eighth pass 187 to 225 ps on ``clk``). The corners' split
-of 40 to 63 ps remains: each group early at SS and late at FF.
+of 20 to 68 ps remains: each group early at SS and late at FF.
 
 =============================  ================================  ================================
 Stage                          Eighth pass                       Ninth pass
