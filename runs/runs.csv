@@ -69,3 +69,7 @@ top_global_route_eighth,vqm_top,global route after routed repair round 2,-24.0,-
 top_detail_route_eighth,vqm_top,detailed route (iteration 32),,,,,0,,,top_eighth_pass.rst
 top_final_eighth,vqm_top,finish (extracted SS setup / FF hold),-23.8,-346.0,-0.7,,,135394,693186,top_eighth_pass.rst
 top_signoff_eighth,vqm_top,signoff run (output setup SS / hold FF),-26.0,,-2.8,,,,,top_eighth_pass.rst
+top_repair_ninth,vqm_top,repair,-17.0,-64.3,7.2,,,,,top_ninth_pass.rst
+top_global_route_ninth_before_repair,vqm_top,global route before repair,-124.6,-9260.9,-29.8,0,,,,top_ninth_pass.rst
+top_global_route_ninth_round1,vqm_top,global route after routed repair round 1,-38.2,-208.1,3.4,0,,,,top_ninth_pass.rst
+top_global_route_ninth,vqm_top,global route after routed repair round 2,-8.5,-48.2,10.0,0,,,,top_ninth_pass.rst

@@ -237,7 +237,12 @@ on the global route stage's estimate. The ninth pass
 ======
 
 - The ECO stage's repair round (``36e2bcf``) on this routed database, and
-  a whole sign-off run on its GDS.
+  a whole sign-off run on its GDS. A first run of the stage
+  (``make gds-top THREADS=12``) upsized the 8 slew drivers, resized 156
+  instances, added 1 hold buffer and took 421 nets to route again; its
+  detailed route reported 1,543 violations at 30% of its first iteration
+  and was stopped there, at the end of the session, with no database
+  written. Where those violations lie was not read.
 - Clock slew at TT on 7 ring clock pins.
 - The flat checks (section 6): the ninth pass balances the tiles and their
   reset stages and is not yet routed.

@@ -96,7 +96,7 @@ the SRAMs' typical-only timing views are estimates.
 | SLVT share | at most 25% | tile 0% (fourth pass), top 0% of 57,157 cells (eighth pass, routed) | `make check-slvt` |
 | Strip | 8:1, channels at most 10 um | 1,056.3 x 132.0 um, channels 4 to 6 um | `make floorplan-top` |
 | Top logic cells | at most 48,000 | 47,672 with buffers (synthesis of the seventh pass's RTL) | `make synth-top` |
-| Top setup at SS after repair (estimate) | slack at least 0 | seventh pass WNS -14.6 ps, TNS -0.21 ns, hold +7.2 ps (sixth -88.6 ps), estimated wires | `make repair-top`, runs/top_seventh_pass.rst |
+| Top setup at SS after repair (estimate) | slack at least 0 | ninth pass WNS -17.0 ps, TNS -0.06 ns, hold +7.2 ps (eighth -11.7 ps, -0.04 ns), estimated wires | `make repair-top`, runs/top_ninth_pass.rst |
 | Top global routing | no overflow | 0. Eighth pass: WNS -24.0 ps (TNS -0.15 ns), hold +10.0 ps at the stage's end; ninth pass -8.5 ps (TNS -0.05 ns), +10.0 ps | `make global-route-top`, runs/top_eighth_pass.rst, runs/top_ninth_pass.rst |
 | Top detailed routing | no violation | eighth pass 0 after 33 iterations (3 h 30 min); sixth pass 0 after 20 (4 h 49 min) | `make route-top THREADS=12`, runs/top_eighth_pass.rst |
 | Top setup and hold at SS and FF, extracted (estimate) | slack at least 0 | eighth pass: setup -23.8 ps (35 endpoints), output setup -26.0 ps (22 outputs), hold -2.8 ps (3 endpoints), 8 pins over the slew limit, clock slew at TT 64.2 ps on 7 pins | `signoff run signoff/vqm_top.toml`, runs/top_eighth_pass.rst, section 6 |
