@@ -70,7 +70,8 @@ tile's own run is open) and record (the run was made without `--record`).
 The flat checks fail: clock skew between the levels and between the tiles
 (up to 140 ps against 30 ps), tile budgets and flat timing. The ECO stage
 (`36e2bcf`) now runs one repair round on the routed top, with the slew
-drivers upsized first.
+drivers upsized first; its first run was stopped in its detailed route,
+with no database written (runs/top_eighth_pass.rst, section 7).
 
 The ninth pass (runs/top_ninth_pass.rst) balances the tiles' registers and
 their reset stages with the top's registers at SS and FF, in the repair
