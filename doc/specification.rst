@@ -681,8 +681,8 @@ A group's error is the mean of its errors at SS and FF against the median
 of its clock's ungated flip-flops. A late gate is fed from a tap buffer
 beside a driver higher up the tree; an early group gets delay buffers
 beside its gate or buffer; a late tile or reset stage with no delay buffer
-to lose delays its clock's whole register tree at the root. Passes repeat
-until every group lies within 10 ps. The tile paths run on the north
+to lose delays its clock's whole register tree at the root. Up to eight passes
+repeat until every group lies within 10 ps. The tile paths run on the north
 channel's long wires, whose delay shrinks less at FF than the register
 tree's, so a tile group balanced on the mean is early at SS and late at FF
 by about the same amount.
