@@ -153,6 +153,87 @@ proc before_eco_repair {} {
 }
 
 # ============================================================================
+# Threshold swaps
+# ============================================================================
+
+# The shared round routes again every net of a cell whose master changed. A
+# threshold swap (OR3x1_ASAP7_75t_R to OR3x1_ASAP7_75t_L) keeps the outline,
+# the pins and the obstructions, so the routed wires still reach the same
+# shapes. In the ECO stage's second run on the eighth pass's routed
+# database, 253 of the 455 nets routed again were there only for 91 such
+# swaps, and some came back much longer: net8063 (29 pins, half-perimeter
+# 47.5 um before and after) went from 17.8 to 35.1 fF, and led the finish
+# stage's worst path (-110.3 ps, against -17.7 ps in the round's own
+# analysis). Here an instance counts as changed only if it is new, moved,
+# turned, or given a master of other geometry; the geometry is compared
+# shape by shape, never assumed from the name.
+proc master_shapes {master} {
+    global master_shapes_cache
+    set name [$master getName]
+    if {[info exists master_shapes_cache($name)]} {
+        return $master_shapes_cache($name)
+    }
+    set pins {}
+    foreach mterm [$master getMTerms] {
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend boxes {*}[box_shape $box]
+            }
+        }
+        lappend pins [list [$mterm getName] [$mterm getSigType] [$mterm getIoType] [lsort $boxes]]
+    }
+    set obstructions {}
+    foreach box [$master getObstructions] {
+        lappend obstructions {*}[box_shape $box]
+    }
+    set shapes [list [$master getWidth] [$master getHeight] [lsort -index 0 $pins] [lsort $obstructions]]
+    set master_shapes_cache($name) $shapes
+    return $shapes
+}
+
+# Shapes on layers that the router sees (routing and cut layers, and vias).
+# The threshold implant layers (RVTN, LVTP and the like), which the swap
+# changes, are left out.
+proc box_shape {box} {
+    if {[$box isVia]} {
+        set layer "via [[$box getTechVia] getName]"
+    } else {
+        set tech_layer [$box getTechLayer]
+        if {[$tech_layer getType] ni {ROUTING CUT}} {
+            return {}
+        }
+        set layer [$tech_layer getName]
+    }
+    return [list [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+}
+
+set footprint_swaps [dict create]
+
+rename changed_instance shared_changed_instance
+proc changed_instance {snapshot inst} {
+    global footprint_swaps
+    set name [$inst getName]
+    if {![dict exists $snapshot $name]} {
+        return 1
+    }
+    lassign [dict get $snapshot $name] master x y orient
+    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        return 1
+    }
+    set now [$inst getMaster]
+    if {[$now getName] eq $master} {
+        return 0
+    }
+    set before [[ord::get_db] findMaster $master]
+    if {$before eq "NULL" || [master_shapes $before] ne [master_shapes $now]} {
+        return 1
+    }
+    dict set footprint_swaps $name 1
+    return 0
+}
+
+# ============================================================================
 # Repair rounds
 # ============================================================================
 
@@ -160,8 +241,13 @@ proc before_eco_repair {} {
 # because the clock tree and routing stages depend on that file. A round
 # repairs by sizing and threshold swaps and routes again only the nets whose
 # pins changed, so it is for a routed top whose misses are a few
-# picoseconds, as the tile's round was.
-set eco_rounds       1
+# picoseconds, as the tile's round was. A second round repairs what the
+# first one's new wires cost, on its own extraction of them; in the second
+# run on the eighth pass, those wires took the worst path from -17.7 ps in
+# the round's own analysis to -110.3 ps in the finish stage's. Each
+# round's database is kept (11_eco_round1.odb and so on) to judge the
+# rounds one by one.
+set eco_rounds       2
 set eco_setup_margin 10
 # The sign-off run on the eighth pass's GDS found hold at -2.8 ps at FF
 # (scan_in[55] to the ring's register_value[36]) where this flow's own
@@ -187,8 +273,11 @@ proc global_route {args} {
 }
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set footprint_swaps [dict create]
     eco_round $rcx_rules [list $eco_setup_margin $eco_hold_margin] \
         $top_dir/eco_$round.spef {SS FF} $top_dir/eco_drc_$round.rpt before_eco_repair join_top_region
+    utl::info FLW 60 "round $round: [dict size $footprint_swaps] instances changed master within the same geometry and kept their wires"
+    write_db $top_dir/11_eco_round$round.odb
 }
 
 check_placement -verbose
