@@ -81,7 +81,7 @@ $(TOP_DIR)/9_global_route.odb: $(TOP_DIR)/8_repair.odb $(call sources,$(TOP_SDC)
 $(TOP_DIR)/10_route.odb: $(TOP_DIR)/9_global_route.odb $(call sources,flow/top/detail_route.tcl flow/top/closure.tcl)
 	$(call run_top_stage,detail_route,$<)
 
-$(TOP_DIR)/11_eco.odb: $(TOP_DIR)/10_route.odb $(call sources,$(TOP_SDC) flow/top/eco.tcl flow/top/closure.tcl flow/common/eco.tcl flow/common/extract.tcl)
+$(TOP_DIR)/11_eco.odb: $(TOP_DIR)/10_route.odb $(call sources,$(TOP_SDC) flow/top/eco.tcl flow/top/eco_repair.tcl flow/top/eco_edits.tcl flow/top/closure.tcl flow/common/eco.tcl flow/common/extract.tcl)
 	$(call run_top_stage,eco,$<)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/11_eco.odb $(call sources,$(TOP_SDC) flow/top/finish.tcl flow/top/closure.tcl)

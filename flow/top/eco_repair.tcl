@@ -1,0 +1,258 @@
+# ============================================================================
+# eco_repair.tcl : one repair of the routed vqm_top, written as edits
+# ============================================================================
+
+source flow/top/setup.tcl
+source flow/top/closure.tcl
+source flow/top/eco_edits.tcl
+
+read_top_checkpoint_corners $::env(ECO_CHECKPOINT) {SS FF}
+set_top_parasitic_estimates
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Scan enable is left free, as in the stages before routing.
+unset_case_analysis [get_ports $scan_enable_port]
+set_false_path -setup -from [get_ports $scan_enable_port]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+
+foreach corner {SS FF} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ============================================================================
+# Slew drivers
+# ============================================================================
+
+# The round's repair sizes for timing only, and buffering needs global
+# routes, so each driver of a pin over its slew limit (eight at SS in the
+# eighth pass's first GDS, inverters and buffers on long wires) gets the
+# next drive strength of its family. A pin driven from a tile gets none.
+# The report is read whole, and a line that is neither a violation nor one
+# of its headings stops the stage.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 2
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} continue
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+            lappend pins $pin
+            continue
+        }
+        utl::error FLW 57 "slew report line not understood: $line"
+    }
+    return $pins
+}
+
+# The next larger master of an instance's family (INVx3 to INVx4, BUFx2 to
+# BUFx3), else the same cell at the lower threshold, or "" if neither exists.
+proc next_drive {master} {
+    global dont_use_cells
+    set names {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            set excluded 0
+            foreach pattern $dont_use_cells {
+                if {[string match $pattern $name]} { set excluded 1 }
+            }
+            if {!$excluded} { lappend names $name }
+        }
+    }
+    set best ""
+    if {[regexp {^([A-Z0-9]+)x([0-9]+)f?(_.*)$} $master -> family drive suffix]} {
+        set best_drive 0
+        foreach name $names {
+            if {![regexp "^${family}x(\[0-9\]+)f?${suffix}\$" $name -> size]} continue
+            if {$size <= $drive || ($best ne "" && $size >= $best_drive)} continue
+            set best $name
+            set best_drive $size
+        }
+    }
+    if {$best eq "" && [regsub {_R$} $master _L faster] && $faster in $names} {
+        set best $faster
+    }
+    return $best
+}
+
+# Up to three passes, since a larger driver on a long wire may still be
+# over the limit.
+proc upsize_slew_drivers {} {
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set pins [slew_violators]
+        set drivers [dict create]
+        foreach pin $pins {
+            set net [get_nets -of_objects [get_pins $pin]]
+            set driven 0
+            foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] $pin
+                set driven 1
+            }
+            if {!$driven} {
+                utl::warn FLW 58 "$pin: its net has no cell driver"
+            }
+        }
+        set count 0
+        dict for {cell pin} $drivers {
+            set master [next_drive [get_property [get_cells $cell] ref_name]]
+            if {$master eq ""} {
+                utl::warn FLW 58 "$pin: no larger or faster master for its driver $cell ([get_property [get_cells $cell] ref_name])"
+                continue
+            }
+            replace_cell $cell $master
+            incr count
+        }
+        utl::info FLW 58 "slew pass $pass: [llength $pins] pins over the limit, $count drivers upsized"
+        if {$count == 0} break
+    }
+}
+
+# ============================================================================
+# Clock leaf drivers
+# ============================================================================
+
+# The sign-off clocks check holds every clock pin to 60 ps of slew at TT,
+# which this stage does not load. On the eighth pass's GDS seven ring_clk
+# register pins were over it (64.2 ps at TT, u_ring.status_ready the worst),
+# all on one BUFx8 leaf driving 20 registers, whose pins see 75.7 ps at SS on
+# the same SPEF: TT is 0.85 of SS there. Each driver of a register clock pin
+# over 62 ps at SS (53 ps at TT by that ratio) gets the next drive strength,
+# in up to three passes. The repair after it sees the new clock arrivals.
+set clock_leaf_slew_limit 62.0
+
+proc clock_pins_over {limit} {
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            utl::error FLW 59 "[get_full_name $pin]: clock pin slew not read ($slew)"
+        }
+        if {$slew > $limit} { lappend pins $pin }
+    }
+    return $pins
+}
+
+proc upsize_clock_leaf_drivers {} {
+    global clock_leaf_slew_limit
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set pins [clock_pins_over $clock_leaf_slew_limit]
+        set drivers [dict create]
+        foreach pin $pins {
+            set net [get_nets -of_objects $pin]
+            foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+            }
+        }
+        set count 0
+        foreach cell [dict keys $drivers] {
+            set master [next_drive [get_property [get_cells $cell] ref_name]]
+            if {$master eq ""} {
+                utl::warn FLW 59 "$cell: no larger master for [get_property [get_cells $cell] ref_name]"
+                continue
+            }
+            replace_cell $cell $master
+            incr count
+        }
+        utl::info FLW 59 "clock leaf pass $pass: [llength $pins] register clock pins over $clock_leaf_slew_limit ps at SS, $count drivers upsized"
+        if {$count == 0} break
+    }
+}
+
+remove_fillers
+set before_state [netlist_state]
+set before_nets [dict create]
+foreach net [[ord::get_db_block] getNets] {
+    dict set before_nets [$net getName] 1
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# The repair's netlist callbacks crash in GlobalRouter::addDirtyNet unless
+# the router's incremental mode is started. That mode destroys the wires of
+# every net of a resized cell, threshold swaps included, so this session's
+# database is never written. The stage applies the edits to its own copy,
+# whose wires are intact.
+global_route -start_incremental
+upsize_slew_drivers
+upsize_clock_leaf_drivers
+
+# Buffering and buffer removal need global routes (RSZ-0074, and a crash
+# in buffer removal), so setup is repaired by sizing and threshold swaps.
+# Every failing endpoint is repaired, as in the global route stage's routed
+# rounds.
+set eco_setup_margin 10
+# The sign-off run on the eighth pass's GDS found hold at -2.8 ps at FF
+# (scan_in[55] to the ring's register_value[36]) where this flow's own
+# analysis of the same database gave -0.7 ps, so hold is repaired with a
+# margin of 5 ps to stand clear of that difference.
+set eco_hold_margin  5
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $routed_repair_tns -skip_pin_swap \
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold  -hold_margin  $eco_hold_margin -allow_setup_violations
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ============================================================================
+# Edits
+# ============================================================================
+
+# New nets, new cells with their places, master changes, and every pin or
+# port whose net changed. No cell or net may go away, since buffer removal
+# is off.
+set block [ord::get_db_block]
+set after_state [netlist_state]
+set edits {}
+foreach net [$block getNets] {
+    if {![dict exists $before_nets [$net getName]]} {
+        lappend edits "net [$net getName]"
+    }
+}
+
+set old [dict create]
+foreach line $before_state {
+    lassign [split $line " "] kind name field value
+    dict set old "$kind $name[expr {$kind eq "pin" ? " $field" : ""}]" $line
+}
+set masters {}
+set pins {}
+foreach line $after_state {
+    lassign [split $line " "] kind name field value
+    set key "$kind $name[expr {$kind eq "pin" ? " $field" : ""}]"
+    set was [expr {[dict exists $old $key] ? [dict get $old $key] : ""}]
+    if {$was ne ""} {
+        dict unset old $key
+    }
+    if {$was eq $line} continue
+    switch $kind {
+        inst {
+            set inst [$block findInst $name]
+            if {$was eq ""} {
+                lappend edits "cell $name $field [join [$inst getLocation] " "] [$inst getOrient]"
+            } else {
+                lappend masters "master $name $field"
+            }
+        }
+        pin  { lappend pins "pin $name $field $value" }
+        port { lappend pins "port $name $field" }
+    }
+}
+if {[dict size $old] > 0} {
+    utl::error FLW 61 "the repair removed [dict size $old] cells, pins or ports, first [lindex [dict values $old] 0]"
+}
+
+set channel [open $::env(ECO_EDITS) w]
+puts $channel [join [concat $edits $masters $pins] "\n"]
+close $channel
+set channel [open $::env(ECO_EDITS).state w]
+puts $channel [join $after_state "\n"]
+close $channel
+utl::info FLW 62 "[llength $edits] new nets and cells, [llength $masters] master changes, [llength $pins] connections written to $::env(ECO_EDITS)"
