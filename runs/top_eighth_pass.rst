@@ -281,18 +281,131 @@ repair gained; which paths lost the time was not read before this record
 was written. This GDS is therefore not taken to a sign-off run as it
 stands.
 
-8 Open
+8 ECO stage, third and fourth runs
+==================================
+
+The finish stage's worst path after the second run starts at the
+enqueue port's read pointer and ends at the queue manager's
+lookahead_held register. The stages that lost the time drive nets with
+the same pins as before the round::
+
+    28   49.5  161.8   69.7 1194.8 v place8063/Y (BUFx3_ASAP7_75t_L)
+     1   10.9  111.1  186.7 1381.6 v _79362_/Y (OR3x1_ASAP7_75t_L)
+
+A comparison of the round's extraction of the routed database
+(eco_1.spef) with the finish stage's (final.spef) finds 137 nets more
+than 1 fF larger. The largest are place8067's and place8063's nets (15.9
+to 34.2 fF and 17.8 to 35.1 fF), whose 29 pins and half-perimeter
+(47.5 um) did not change. Their driver kept its master and place. One of
+their sinks, _79362_, went from OR3x1_ASAP7_75t_R to OR3x1_ASAP7_75t_L.
+A probe of both databases (instance masters and places) counts 91
+threshold swaps, 59 size changes, 48 moved cells and 17 new ones. Of the
+455 nets routed again, 253 were there only for the threshold swaps, whose
+pin and obstruction shapes are the same. The router brought some of them
+back much longer in the crowded top region. The same holds for two of the
+four slew misses: _54192_ (AO32x1) was swapped to its low-threshold cell,
+and its net from tile 2 came back at 377.6 ps.
+
+The first fix (a8fd57d) compares the old and new masters' shapes on the
+routing and cut layers, and keeps a cell whose master changed within the
+same shapes locked in legalization, with its nets' wires in place. A probe
+found OR3x1 and AO32x1 equal between R and L, and SDFHx1 too, and OR3x1
+against OR3x2, NAND2x1 against NAND2x2 and BUFx3 against BUFx4f
+different. The same probe gave "changed" for a moved, turned or new
+instance. A first form of the comparison included the implant layers
+(RVTN, LVTP and the like) and found every swap different. The stage also
+got a second round.
+
+The third run (``make gds-top THREADS=15`` from the same checkout with
+a8fd57d) named 189 nets to route again, but the global route still
+routed 463, the same count as the second run::
+
+    [INFO FLW-0040] 189 nets to route again
+    [INFO GRT-0014] Routed nets: 463
+
+Its detailed route went 5,178, 556, 359, 88, 12, 8, 7, 7, 0 (44 min 14 s)
+and round 2's extraction of round 1 gave WNS -105.8 ps and hold +5.3 ps.
+The run was stopped in round 2. A probe on the tile's routed database
+found the cause. After five threshold swaps made with the router's
+incremental mode started, ``global_route -end_incremental`` left every net
+of the five cells without wires. With the mode started, ``repair_timing``
+alone (517 cells resized) left 788 nets without wires before the mode
+ended. Without the mode, the repair crashes in
+``GlobalRouter::addDirtyNet``, also after ``estimate_parasitics
+-placement``. The router's update of its dirty nets destroys each one's
+wire, whether or not its pins moved. Recording the repair in the
+database's ECO journal and replaying it on a fresh copy did not work:
+``writeEco`` crashed (signal 11).
+
+The second fix (eff2d19) runs the repair in a session of its own
+(flow/top/eco_repair.tcl), which writes new nets and cells, master changes
+and changed connections to a file. The stage applies them to its own
+database with plain database edits, with no router callback set up, and
+compares its netlist with the repair session's line by line. A dry run on
+this pass's routed database (4 threads) applied 235 edits, matched the
+repair's netlist, and left exactly the 189 named nets without wires::
+
+    [INFO FLW-0062] 34 new nets and cells, 150 master changes, 51 connections written to .../eco_1.edits
+    [INFO FLW-0065] 235 edits applied from .../eco_1.edits
+    [INFO FLW-0040] 189 nets to route again
+    DRYRUN unwired nets 189
+
+With one connection taken out of the edit file, the comparison stops the
+stage (rc 1)::
+
+    [ERROR FLW-0064] netlist after the edits differs from the repair's at line 192122: "pin engine_lnk_rsp_rdata\[17\]$_DFF_P_ D bank_lnk_rsp_rdata\[17\]" against "pin engine_lnk_rsp_rdata\[17\]$_DFF_P_ D net18438"
+
+The slew step had upsized the cell of the violating pin, which for an
+input pin is a sink (the third run's round 2 tried _54192_ itself). It
+now upsizes the net's driver, and warns for a pin driven from a tile. The
+shared round, which the tile's ECO stage uses, has the same loss of
+wires. The tile's round ended clean with positive slack, and it is left
+as it is until the tile is rebuilt.
+
+The fourth run (``make gds-top THREADS=15`` from the same checkout with
+eff2d19) took 1 h 48 min for its two rounds, at a peak of 25.2 GB. The
+round's figures are those of its own extraction at SS (setup) and FF
+(hold).
+
+=====================  =====================  =====================
+Item                   Round 1                Round 2
+=====================  =====================  =====================
+Before repair          -23.8 ps, -0.7 ps      -16.7 ps, +4.3 ps
+Slew drivers upsized   8                      0 (no pin over)
+Clock leaf drivers     1, three passes        1 (to BUFx24), 5 pins
+                                              still over 62 ps
+Cells resized          156 (61 up, 95 VT)     35 (14 up, 21 VT)
+Hold buffers           17                     6
+After repair           -17.7 ps, +5.0 ps      -16.3 ps, +5.1 ps
+Edits applied          235                    61
+Swaps kept wired       91                     19
+Nets routed again      189 (global 42 s)      49 (global 27 s)
+Detailed route         2,487 281 158 20 17    695 49 50 26 20 20 0,
+                       17 0, 41 min 3 s       37 min 29 s
+=====================  =====================  =====================
+
+The finish stage's report on its own extraction of the GDS's database
+now agrees with the round's estimate::
+
+    wns max -16.3
+    tns max -81.5
+    worst slack min 5.1
+
+No pin is over the slew limit (the report has no max slew section). The
+second run's GDS had -110.3 ps, -10.98 ns, +4.8 ps and 4 slew pins. The
+worst paths run from the input port s_deq_req_queue[7] into the head and
+tail stores' match registers (-16.3 and -15.0 ps) and their SRAMs
+(-9.8 ps), which sizing cannot fix. One ring_clk leaf driver, now a BUFx24,
+still leaves 5 register clock pins over 62 ps at SS.
+
+9 Open
 ======
 
-- The paths that the ECO round's GDS lost (section 7), before any
-  sign-off run on it. A first run of the stage
-  (``make gds-top THREADS=12``, ``36e2bcf``) upsized the 8 slew drivers,
-  resized 156 instances, added 1 hold buffer and took 421 nets to route
-  again; it was stopped at 30% of its detailed route's first iteration
-  (1,543 violations), with no database written.
-- Setup on the dequeue request into the head store's match registers,
-  which sizing leaves at -17.7 ps.
-- Clock slew at TT on 7 ring clock pins, which the second run's clock leaf
-  step addresses (runs/top_ninth_pass.rst, section 6).
-- The flat checks (section 6): the ninth pass balances the tiles and their
-  reset stages and is not yet routed.
+- The sign-off run on the fourth run's GDS (section 10).
+- Setup from s_deq_req_queue into the head and tail stores' match
+  registers and SRAMs, which sizing leaves at -16.3 ps. It needs a change
+  to the logic or the placement, at the next pass.
+- Five ring_clk register pins over 62 ps at SS on one leaf whose driver is
+  already the largest buffer. Splitting that leaf is a clock tree change.
+- The shared ECO round (the tile's) loses the wires of threshold-swapped
+  cells, as described in section 8.

@@ -82,6 +82,21 @@ proc next_drive {master} {
     return $best
 }
 
+# Each cell gets its next master, and the count of those changed is returned.
+proc upsize_cells {cells message_id} {
+    set count 0
+    foreach cell $cells {
+        set master [next_drive [get_property [get_cells $cell] ref_name]]
+        if {$master eq ""} {
+            utl::warn FLW $message_id "$cell: no larger or faster master for [get_property [get_cells $cell] ref_name]"
+            continue
+        }
+        replace_cell $cell $master
+        incr count
+    }
+    return $count
+}
+
 # Up to three passes, since a larger driver on a long wire may still be
 # over the limit.
 proc upsize_slew_drivers {} {
@@ -92,23 +107,14 @@ proc upsize_slew_drivers {} {
             set net [get_nets -of_objects [get_pins $pin]]
             set driven 0
             foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-                dict set drivers [get_full_name [get_cells -of_objects $driver]] $pin
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
                 set driven 1
             }
             if {!$driven} {
                 utl::warn FLW 58 "$pin: its net has no cell driver"
             }
         }
-        set count 0
-        dict for {cell pin} $drivers {
-            set master [next_drive [get_property [get_cells $cell] ref_name]]
-            if {$master eq ""} {
-                utl::warn FLW 58 "$pin: no larger or faster master for its driver $cell ([get_property [get_cells $cell] ref_name])"
-                continue
-            }
-            replace_cell $cell $master
-            incr count
-        }
+        set count [upsize_cells [dict keys $drivers] 58]
         utl::info FLW 58 "slew pass $pass: [llength $pins] pins over the limit, $count drivers upsized"
         if {$count == 0} break
     }
@@ -150,16 +156,7 @@ proc upsize_clock_leaf_drivers {} {
                 dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
             }
         }
-        set count 0
-        foreach cell [dict keys $drivers] {
-            set master [next_drive [get_property [get_cells $cell] ref_name]]
-            if {$master eq ""} {
-                utl::warn FLW 59 "$cell: no larger master for [get_property [get_cells $cell] ref_name]"
-                continue
-            }
-            replace_cell $cell $master
-            incr count
-        }
+        set count [upsize_cells [dict keys $drivers] 59]
         utl::info FLW 59 "clock leaf pass $pass: [llength $pins] register clock pins over $clock_leaf_slew_limit ps at SS, $count drivers upsized"
         if {$count == 0} break
     }
