@@ -76,3 +76,8 @@ top_global_route_ninth,vqm_top,global route after routed repair round 2,-8.5,-48
 top_detail_route_ninth,vqm_top,detailed route (stopped during iteration 21),,,,,203,,,top_ninth_pass.rst
 top_eco_eighth_repair,vqm_top,ECO round after its repair (round extraction; SS setup / FF hold),-17.7,-93.7,5.0,,,,,top_eighth_pass.rst
 top_final_eighth_eco,vqm_top,finish after the ECO round (extracted SS setup / FF hold),-110.3,-10983.1,4.8,,0,,,top_eighth_pass.rst
+top_eco_eighth_third_round1,vqm_top,ECO third run round 1 (round 2's extraction; SS setup / FF hold; stopped in round 2),-105.8,,5.3,,0,,,top_eighth_pass.rst
+top_eco_eighth_fourth_round1,vqm_top,ECO fourth run round 1 (round 2's extraction; SS setup / FF hold),-16.7,-197.9,4.3,,0,,,top_eighth_pass.rst
+top_eco_eighth_fourth_round2,vqm_top,ECO fourth run round 2 after its repair (estimate on round 1's extraction),-16.3,-81.5,5.1,,,,,top_eighth_pass.rst
+top_final_eighth_eco_fourth,vqm_top,finish after the ECO fourth run (extracted SS setup / FF hold),-16.3,-81.5,5.1,,0,,,top_eighth_pass.rst
+top_signoff_eighth_eco_fourth,vqm_top,signoff run on the ECO fourth run's GDS (setup SS / hold FF),-12.4,-47.3,-1.7,,0,,,top_eighth_pass.rst

@@ -398,10 +398,75 @@ tail stores' match registers (-16.3 and -15.0 ps) and their SRAMs
 (-9.8 ps), which sizing cannot fix. One ring_clk leaf driver, now a BUFx24,
 still leaves 5 register clock pins over 62 ps at SS.
 
-9 Open
-======
+9 Sign-off run on the fourth run's GDS
+======================================
 
-- The sign-off run on the fourth run's GDS (section 10).
+``signoff run signoff/vqm_top.toml -j 12 --record`` from the checkout of
+section 8 (eff2d19), 1 h 18 min. The tile's GDS had been streamed again
+from the same DEF by ``make gds-top``, so its bytes no longer match the
+GDS that the tile's own run judged. The tool's last line::
+
+    SIGNOFF FAIL vqm_top (not signed off): 25 passed; failed: electrical, record; open: slack, clocks, levels; not applicable: frozen, antenna, rebuilt, faults
+
+electrical and record fail only on their pending rows, which no longer
+apply and are removed: no pin is over a limit, and the run wrote the
+top's first row of runs/signoff.csv. The open items::
+
+    fail setup/func/SS: -0.012428 ns (at least 0), s_deq_req_queue[7] to u_queue_manager.u_head.match[0]$_DFF_P_/D; 8 of 22737 endpoints miss, by 0.04727 ns in all
+    fail hold/func/FF: -0.001727 ns (at least 0), scan_in[39] to u_ring.u_copy.held_value[4]$_SDFFE_PP0P_/SI; 1 of 22782 endpoints miss, by 0.001727 ns in all
+    fail slew/func/TT: 61.246 ps (at most 60), u_ring.status_ready$_SDFFE_PP0P_/CLK; 5 of 10397 pins over
+    fail vqm_tile: no run of its own has judged this GDS; see 'signoff help levels'
+
+The table compares the run with the one on the eighth pass's GDS before
+the ECO stage (section 6).
+
+==========================  =========================  =========================
+Item                        Before the ECO stage       After its fourth run
+==========================  =========================  =========================
+Setup, SS                   -23.8 ps, 35 endpoints     -12.4 ps, 8 endpoints
+Output setup, SS            -26.0 ps, 22 outputs       pass
+Hold, FF                    -2.8 ps, 3 endpoints       -1.7 ps, 1 endpoint
+Pins over the slew limit    8                          0
+Clock slew at TT            64.2 ps on 7 pins          61.2 ps on 5 pins
+Static IR, top              VDD 1.77%, VSS 1.66%       VDD 1.77%, VSS 1.66%
+DRC, LVS, gate-level sim    pass                       pass
+==========================  =========================  =========================
+
+The setup misses start at the south dequeue request's queue port. The
+port's input delay counts from the clock's mean arrival at the registers
+(710.5 ps at SS), but the head store's match registers sit on a leaf
+clocked at 621.4 ps, so the path loses 89 ps to skew before its logic. A
+later clock at that leaf, or at the tail store's match registers, is the
+next step. The hold miss is a scan input into a ring register. The flow's
+own analysis of the same database gave +5.1 ps at worst, so the sign-off
+run is about 7 ps more pessimistic on these scan_in paths (the eighth
+pass's run gave -2.8 ps where the flow had -0.7 ps). The five clock pins
+lie on the ring_clk leaf whose driver the stage took to BUFx24; a smaller
+leaf is a clock tree change.
+
+The own checks on the same build (``make ... THREADS=3``):
+
+==================  ==============================================================
+Check               Result
+==================  ==============================================================
+check-flat-timing   fail, 3 items: func SS setup -55.0 ps (128 endpoints, top into
+                    tiles 1 and 2's fwd_out registers), hold -7.8 ps at FF in func
+                    and shift (22 endpoints, tile 2 into tile 3); before the ECO
+                    stage 5 items, -73.7 ps
+check-tile-budgets  fail, 57 items (58 before)
+check-clock-skew    fail, 21 items, the eighth pass's tree as before
+check-scan-shift    top 56 of 56 chains
+check-four-state    top 0 of 18 control outputs unknown (RTL and final netlist)
+check-utilization   tile 54.60%, top region 53.02%
+check-slvt          0% at both levels
+check-ir-rails      VDD 2.174%, VSS 2.055% of 3% (tile run of 74517e8, this run)
+==================  ==============================================================
+
+10 Open
+=======
+
+- The tile's own run on the tile GDS that the top now merges, for the
+  levels check.
 - Setup from s_deq_req_queue into the head and tail stores' match
   registers and SRAMs, which sizing leaves at -16.3 ps. It needs a change
   to the logic or the placement, at the next pass.

@@ -82,12 +82,24 @@ pass's, on the same placement (203 violations after iteration 20, against
 4 h 07 min with no database written. The stage now writes the router's
 markers every fourth iteration, to find where such violations lie.
 
-The ECO stage's second run, on the eighth pass's routed database with a
-5 ps hold margin and the clock leaf drivers upsized (`7fae333`), estimated
-setup -17.7 ps and hold +5.0 ps, and routed clean after 9 iterations. On
-the finish stage's extraction, though, its GDS gives WNS -110.3 ps, TNS
--11.0 ns, hold +4.8 ps and 4 slew pins, far worse than before the round;
-the cause was not read (runs/top_eighth_pass.rst, section 7).
+The ECO stage's second run, on the eighth pass's routed database,
+estimated setup -17.7 ps but gave -110.3 ps on the finish stage's
+extraction. The repair's threshold swaps had sent 253 nets with unchanged
+pins back to the router, some of which came back twice as long, because
+the router's incremental mode, which the repair needs, destroys the wires
+of every net of a resized cell. The repair now runs in a session of its
+own and the stage applies its edits to the routed database, so that only
+the nets whose pins changed are routed again (189 instead of 463 in the
+first round). The stage's fourth run, with two rounds (`eff2d19`), ends at
+WNS -16.3 ps, TNS -81.5 ps and hold +5.1 ps on the finish stage's
+extraction, with no pin over the slew limit (runs/top_eighth_pass.rst,
+section 8). Its whole `signoff run` (`-j 12 --record`) gives SIGNOFF FAIL
+with 25 checks passing, failing only on the electrical and record rows of
+`signoff/pending`, which no longer apply and are removed. Open are slack
+(setup -12.4 ps on 8 endpoints, all from `s_deq_req_queue` into the head
+and tail stores, and hold -1.7 ps on one scan input), clocks (clock slew
+at TT 61.2 ps against 60 ps on 5 pins of one ring clock leaf) and levels
+(runs/top_eighth_pass.rst, section 9).
 
 A new whole run of the tile (`signoff run signoff/vqm_tile.toml -j 3
 --record` at `74517e8`, on its GDS and the current RTL) gives SIGNOFF OPEN
@@ -119,11 +131,11 @@ the SRAMs' typical-only timing views are estimates.
 | Top setup at SS after repair (estimate) | slack at least 0 | ninth pass WNS -17.0 ps, TNS -0.06 ns, hold +7.2 ps (eighth -11.7 ps, -0.04 ns), estimated wires | `make repair-top`, runs/top_ninth_pass.rst |
 | Top global routing | no overflow | 0. Eighth pass: WNS -24.0 ps (TNS -0.15 ns), hold +10.0 ps at the stage's end; ninth pass -8.5 ps (TNS -0.05 ns), +10.0 ps | `make global-route-top`, runs/top_eighth_pass.rst, runs/top_ninth_pass.rst |
 | Top detailed routing | no violation | eighth pass 0 after 33 iterations (3 h 30 min); sixth pass 0 after 20 (4 h 49 min); ninth pass stopped at 203 after 21 (4 h 07 min) | `make route-top THREADS=12`, runs/top_eighth_pass.rst, runs/top_ninth_pass.rst |
-| Top setup and hold at SS and FF, extracted (estimate) | slack at least 0 | eighth pass: setup -23.8 ps (35 endpoints), output setup -26.0 ps (22 outputs), hold -2.8 ps (3 endpoints), 8 pins over the slew limit, clock slew at TT 64.2 ps on 7 pins; the ECO round's GDS gives WNS -110.3 ps, TNS -11.0 ns, hold +4.8 ps (finish stage) | `signoff run signoff/vqm_top.toml`, runs/top_eighth_pass.rst, sections 6 and 7 |
-| Top IR, DRC, LVS, gate-level simulation | as specified | eighth pass: pass (DRC on 297 of 1,484 windows); static IR VDD 1.77%, VSS 1.66%; with the tile, VDD 2.17% and VSS 2.05% of 3% (`make check-ir-rails` on both runs' reports) | same |
-| Flat timing, tile budgets, clock skew | met | eighth pass, routed: fail 5, 58 and 21 items (runs/top_eighth_pass.rst, section 6) | `make check-flat-timing check-tile-budgets check-clock-skew` |
-| Scan shift, every chain | each chain's length and polarity | tile 8 of 8 (fourth routed tile), top 56 of 56 (routed top, eighth pass) | `make check-scan-shift-tile check-scan-shift-top` |
-| Control outputs after reset (four-state) | none unknown | tile 0 of 15 (fourth routed tile), top 0 of 18 (RTL and routed netlist, eighth pass) | `make check-four-state-tile check-four-state-top` |
+| Top setup and hold at SS and FF, extracted (estimate) | slack at least 0 | eighth pass after the ECO stage's fourth run: setup -12.4 ps (8 endpoints), output setup pass, hold -1.7 ps (1 endpoint), no pin over the slew limit, clock slew at TT 61.2 ps on 5 pins; before the ECO stage -23.8 ps, -26.0 ps, -2.8 ps, 8 pins, 64.2 ps on 7 pins | `signoff run signoff/vqm_top.toml`, runs/top_eighth_pass.rst, sections 6 and 9 |
+| Top IR, DRC, LVS, gate-level simulation | as specified | eighth pass after the ECO stage: pass (DRC on 297 of 1,484 windows); static IR VDD 1.77%, VSS 1.66%; with the tile, VDD 2.174% and VSS 2.055% of 3% (`make check-ir-rails` on both runs' reports) | same |
+| Flat timing, tile budgets, clock skew | met | eighth pass after the ECO stage, routed: fail 3, 57 and 21 items (before the ECO stage 5, 58 and 21; runs/top_eighth_pass.rst, section 9) | `make check-flat-timing check-tile-budgets check-clock-skew` |
+| Scan shift, every chain | each chain's length and polarity | tile 8 of 8 (fourth routed tile), top 56 of 56 (eighth pass after the ECO stage) | `make check-scan-shift-tile check-scan-shift-top` |
+| Control outputs after reset (four-state) | none unknown | tile 0 of 15 (fourth routed tile), top 0 of 18 (RTL and routed netlist, eighth pass after the ECO stage) | `make check-four-state-tile check-four-state-top` |
 
 Open items stand in `signoff/pending`, each with its figure, and the later
 cases that the benches and models found are listed in
