@@ -417,6 +417,16 @@ top's first row of runs/signoff.csv. The open items::
     fail slew/func/TT: 61.246 ps (at most 60), u_ring.status_ready$_SDFFE_PP0P_/CLK; 5 of 10397 pins over
     fail vqm_tile: no run of its own has judged this GDS; see 'signoff help levels'
 
+A whole run of the tile on the GDS that this top merges
+(``signoff run signoff/vqm_tile.toml -j 12 --record``, 13 min) then gave
+SIGNOFF OPEN, 26 passed and only the mutants open, with its figures as
+before. A run of the top's electrical and levels checks alone
+(``--only levels,electrical --out`` a folder of its own), with the two
+pending rows removed, gave PASS for electrical (13 of 13) and OPEN for
+levels, since the tile's run is open::
+
+    fail vqm_tile: build/signoff/vqm_tile/report.json says OPEN
+
 The table compares the run with the one on the eighth pass's GDS before
 the ECO stage (section 6).
 
@@ -465,8 +475,6 @@ check-ir-rails      VDD 2.174%, VSS 2.055% of 3% (tile run of 74517e8, this run)
 10 Open
 =======
 
-- The tile's own run on the tile GDS that the top now merges, for the
-  levels check.
 - Setup from s_deq_req_queue into the head and tail stores' match
   registers and SRAMs, which sizing leaves at -16.3 ps. It needs a change
   to the logic or the placement, at the next pass.

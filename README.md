@@ -98,7 +98,8 @@ with 25 checks passing, failing only on the electrical and record rows of
 `signoff/pending`, which no longer apply and are removed. Open are slack
 (setup -12.4 ps on 8 endpoints, all from `s_deq_req_queue` into the head
 and tail stores, and hold -1.7 ps on one scan input), clocks (clock slew
-at TT 61.2 ps against 60 ps on 5 pins of one ring clock leaf) and levels
+at TT 61.2 ps against 60 ps on 5 pins of one ring clock leaf) and levels,
+since the tile's own run on the same tile GDS is open on its mutants alone
 (runs/top_eighth_pass.rst, section 9).
 
 A new whole run of the tile (`signoff run signoff/vqm_tile.toml -j 3
