@@ -443,11 +443,20 @@ DRC, LVS, gate-level sim    pass                       pass
 ==========================  =========================  =========================
 
 The setup misses start at the south dequeue request's queue port. The
-port's input delay counts from the clock's mean arrival at the registers
-(710.5 ps at SS), but the head store's match registers sit on a leaf
-clocked at 621.4 ps, so the path loses 89 ps to skew before its logic. A
-later clock at that leaf, or at the tail store's match registers, is the
-next step. The hold miss is a scan input into a ring register. The flow's
+port's input delay counts from the clock's late arrival at the reference
+register (710.5 ps at SS), and the match register captures on the early
+arrival, 621.4 ps, with no common path credited. A probe of the final
+database gives 702.0 ps for that register's own late arrival, so of the
+89 ps, 8.5 ps are skew and 80.6 ps are the 5% early and late derates on a
+700 ps insertion. About
+436 ps of that insertion are the 18 delay buffers at the root of the
+register tree, which hold the top's registers level with the tiles'. The
+probe also gives the slack around the leaf's 20 registers: match[0] has
++54.1 ps on its output paths and +25.5 ps of hold, but last_turn on the
+same leaf has only +11.2 ps on its outputs, so the whole leaf cannot be
+clocked later. A delay buffer for the match registers alone, or less
+insertion at the root, are the next steps.
+The hold miss is a scan input into a ring register. The flow's
 own analysis of the same database gave +5.1 ps at worst, so the sign-off
 run is about 7 ps more pessimistic on these scan_in paths (the eighth
 pass's run gave -2.8 ps where the flow had -0.7 ps). The five clock pins
@@ -476,8 +485,9 @@ check-ir-rails      VDD 2.174%, VSS 2.055% of 3% (tile run of 74517e8, this run)
 =======
 
 - Setup from s_deq_req_queue into the head and tail stores' match
-  registers and SRAMs, which sizing leaves at -16.3 ps. It needs a change
-  to the logic or the placement, at the next pass.
+  registers and SRAMs (-12.4 ps in the sign-off run), which sizing cannot
+  fix. A later clock at the match registers alone, or less insertion at
+  the root of the register tree (section 9), is the next step.
 - Five ring_clk register pins over 62 ps at SS on one leaf whose driver is
   already the largest buffer. Splitting that leaf is a clock tree change.
 - The shared ECO round (the tile's) loses the wires of threshold-swapped
