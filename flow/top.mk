@@ -81,10 +81,10 @@ $(TOP_DIR)/9_global_route.odb: $(TOP_DIR)/8_repair.odb $(call sources,$(TOP_SDC)
 $(TOP_DIR)/10_route.odb: $(TOP_DIR)/9_global_route.odb $(call sources,flow/top/detail_route.tcl flow/top/closure.tcl)
 	$(call run_top_stage,detail_route,$<)
 
-$(TOP_DIR)/11_eco.odb: $(TOP_DIR)/10_route.odb $(call sources,$(TOP_SDC) flow/top/eco.tcl flow/top/eco_repair.tcl flow/top/eco_edits.tcl flow/top/closure.tcl flow/common/eco.tcl flow/common/extract.tcl)
+$(TOP_DIR)/11_eco.odb: $(TOP_DIR)/10_route.odb $(call sources,$(TOP_SDC) flow/top/eco.tcl flow/top/eco_repair.tcl flow/top/eco_edits.tcl flow/top/eco_flavour.tcl flow/top/closure.tcl flow/common/eco.tcl flow/common/extract.tcl)
 	$(call run_top_stage,eco,$<)
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/11_eco.odb $(call sources,$(TOP_SDC) flow/top/finish.tcl flow/top/closure.tcl)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/11_eco.odb $(call sources,$(TOP_SDC) flow/top/finish.tcl flow/top/closure.tcl flow/top/eco_flavour.tcl)
 	$(call run_top_stage,finish,$<)
 
 # The finish stage writes these with the database. The empty recipe makes
@@ -94,11 +94,15 @@ $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.
 
 # The tile's own GDS fills its abstract. Its LEF path is made absolute: the
 # reader counts a relative LEF path from the DEF's folder, found no tile LEF,
-# and placed the mirrored tiles 2 and 3 of the first GDS over tile 1.
+# and placed the mirrored tiles 2 and 3 of the first GDS over tile 1. The
+# ECO stage's SLVT cells come from their own abstract and layout.
+TOP_STREAM_LEFS := $(STREAM_LEFS) $(filter-out $(STREAM_LEFS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef)
+TOP_STREAM_GDS  := $(STREAM_GDS) $(filter-out $(STREAM_GDS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds)
+
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TILE_DIR)/final.gds $(call sources,scripts/stream_gds.py)
 	klayout -zz -r scripts/stream_gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def=$< \
-	  -rd lefs="$(STREAM_LEFS) $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(TOP_MACROS))) $(abspath $(TOP_TILE_VIEWS)/vqm_tile.lef)" \
-	  -rd gds="$(STREAM_GDS) $(TILE_DIR)/final.gds" -rd allow_empty="$(STREAM_EMPTY)" -rd blocks=vqm_tile -rd out=$@ \
+	  -rd lefs="$(TOP_STREAM_LEFS) $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(TOP_MACROS))) $(abspath $(TOP_TILE_VIEWS)/vqm_tile.lef)" \
+	  -rd gds="$(TOP_STREAM_GDS) $(TILE_DIR)/final.gds" -rd allow_empty="$(STREAM_EMPTY)" -rd blocks=vqm_tile -rd out=$@ \
 	  > $(TOP_DIR)/stream.log 2>&1 || { tail -20 $(TOP_DIR)/stream.log; false; }
 
 floorplan-top:    $(TOP_DIR)/1_floorplan.odb

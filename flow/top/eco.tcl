@@ -6,8 +6,10 @@ source flow/top/setup.tcl
 source flow/top/closure.tcl
 source flow/common/eco.tcl
 source flow/top/eco_edits.tcl
+source flow/top/eco_flavour.tcl
 
 read_top_checkpoint_corners $::env(CHECKPOINT) {SS FF}
+read_eco_flavour {SS FF}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # ============================================================================

@@ -5,10 +5,23 @@
 source flow/top/setup.tcl
 source flow/top/closure.tcl
 source flow/top/eco_edits.tcl
+source flow/top/eco_flavour.tcl
 
 read_top_checkpoint_corners $::env(ECO_CHECKPOINT) {SS FF}
+read_eco_flavour {SS FF}
 set_top_parasitic_estimates
 set ::clock_tree_built 1
+
+# The port budgets count from the register nearest the mean clock arrival,
+# chosen when the constraints are read, so the extraction is read first.
+# Read ahead of it, on the fourth run's GDS, the estimates chose another
+# register and gave hold +5.1 ps at FF where the sign-off run found -1.7 ps
+# (scan_in[39]). Read after it, FF alone gives -1.7 ps, and both corners
+# together -2.8 ps, since their reference is the register nearest the mean
+# at both.
+foreach corner {SS FF} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
@@ -19,9 +32,6 @@ set_false_path -setup -from [get_ports $scan_enable_port]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 
-foreach corner {SS FF} {
-    read_spef -corner $corner $::env(ECO_SPEF)
-}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -162,6 +172,101 @@ proc upsize_clock_leaf_drivers {} {
     }
 }
 
+# ============================================================================
+# Clock leaf splits
+# ============================================================================
+
+# On the fourth run's GDS one ring_clk leaf, already BUFx24, still had five
+# pins at 61.2 ps at TT. Its 20 registers stand in two groups 52 um apart
+# (the reset stages to the west, the ring's status registers to the east),
+# and the wire between them sets the slew. A leaf with a register clock pin
+# over the limit, whose sinks have a gap of at least 20 um in x, is split
+# there. The group farther from the driver gets a buffer of the driver's
+# master, fed from the driver's input net and placed at the group's centre.
+set clock_split_gap 20.0
+
+proc split_clock_leaves {} {
+    global clock_leaf_slew_limit clock_split_gap
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set drivers [dict create]
+    foreach pin [clock_pins_over $clock_leaf_slew_limit] {
+        set net [get_nets -of_objects $pin]
+        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_cells -of_objects $driver] 1
+        }
+    }
+
+    set count 0
+    foreach cell [dict keys $drivers] {
+        set name [get_full_name $cell]
+        set input  [get_pins -quiet -of_objects $cell -filter "direction == input"]
+        set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+        if {[llength $input] != 1 || [llength $output] != 1} {
+            utl::warn FLW 66 "$name: not a buffer, its leaf is not split"
+            continue
+        }
+
+        set leaf [get_nets -of_objects $output]
+        set sinks {}
+        foreach pin [get_pins -of_objects $leaf -filter "direction == input"] {
+            set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+            lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $pin]
+        }
+        set sinks [lsort -integer -index 0 $sinks]
+        set gap 0
+        set cut 0
+        for {set index 1} {$index < [llength $sinks]} {incr index} {
+            set distance [expr {[lindex $sinks $index 0] - [lindex $sinks $index-1 0]}]
+            if {$distance > $gap} {
+                set gap $distance
+                set cut $index
+            }
+        }
+        if {$gap < $clock_split_gap * $dbu} {
+            utl::info FLW 66 "$name: widest gap between sinks [format %.1f [expr {double($gap) / $dbu}]] um, not split"
+            continue
+        }
+
+        # The group whose centre is farther from the driver moves.
+        set box [[sta::sta_to_db_inst $cell] getBBox]
+        set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set far {}
+        set far_distance -1
+        foreach group [list [lrange $sinks 0 $cut-1] [lrange $sinks $cut end]] {
+            set x 0
+            set y 0
+            set pins {}
+            foreach sink $group {
+                incr x [lindex $sink 0]
+                incr y [lindex $sink 1]
+                lappend pins [lindex $sink 2]
+            }
+            set x [expr {double($x) / [llength $group] / $dbu}]
+            set y [expr {double($y) / [llength $group] / $dbu}]
+            set distance [expr {abs($x * $dbu - $driver_x) + abs($y * $dbu - $driver_y)}]
+            if {$distance > $far_distance} {
+                set far_distance $distance
+                set far [list $x $y $pins]
+            }
+        }
+        lassign $far x y pins
+
+        # The new buffer is inserted on the leaf and then moved up beside
+        # the driver, so that both groups are one buffer from the tree.
+        insert_buffer -buffer_cell [get_property $cell ref_name] -net $leaf -load_pins $pins \
+            -location [list $x $y] -buffer_name ${name}_split -net_name [get_full_name $leaf]_split
+        set split_output [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+        set split_input [get_pins -of_objects [get_cells -of_objects $split_output] -filter "direction == input"]
+        disconnect_pin $leaf $split_input
+        connect_pin [get_nets -of_objects $input] $split_input
+        utl::info FLW 66 "$name: [llength $pins] of [llength $sinks] sinks moved to [get_full_name [get_cells -of_objects $split_output]], gap [format %.1f [expr {double($gap) / $dbu}]] um"
+        incr count
+    }
+    return $count
+}
+
 remove_fillers
 set before_state [netlist_state]
 set before_nets [dict create]
@@ -180,12 +285,17 @@ foreach net [[ord::get_db_block] getNets] {
 # whose wires are intact.
 global_route -start_incremental
 upsize_slew_drivers
+utl::info FLW 66 "[split_clock_leaves] clock leaves split"
 upsize_clock_leaf_drivers
 
 # Buffering and buffer removal need global routes (RSZ-0074, and a crash
-# in buffer removal), so setup is repaired by sizing and threshold swaps.
-# Every failing endpoint is repaired, as in the global route stage's routed
-# rounds.
+# in buffer removal), so setup is repaired by sizing and threshold swaps,
+# SLVT among them. Every failing endpoint is repaired, as in the global
+# route stage's routed rounds. Sizing in LVT left the dequeue request's
+# queue number into the head and tail stores at -12.4 ps in the sign-off
+# run on the fourth GDS. Its input budget counts from the reference
+# register's late clock arrival, and the capturing register takes its
+# early one, so the 5% derates on a 700 ps insertion cost that path 80 ps.
 set eco_setup_margin 10
 # The sign-off run on the eighth pass's GDS found hold at -2.8 ps at FF
 # (scan_in[55] to the ring's register_value[36]) where this flow's own

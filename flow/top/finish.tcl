@@ -4,8 +4,10 @@
 
 source flow/top/setup.tcl
 source flow/top/closure.tcl
+source flow/top/eco_flavour.tcl
 
 read_top_checkpoint_corners $::env(CHECKPOINT) {SS FF}
+read_eco_flavour {SS FF}
 set_top_parasitic_estimates
 
 # ============================================================================
@@ -32,12 +34,14 @@ write_verilog -include_pwr_gnd $top_dir/final_pg.v
 # Parasitics and timing
 # ============================================================================
 
+# The constraints are read after the extraction, because the port budgets
+# take their reference register from the clock arrivals at that moment.
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $top_dir/final.spef
 read_spef -corner SS $top_dir/final.spef
 read_spef -corner FF $top_dir/final.spef
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
 report_stage_timing $top_dir final

@@ -35,8 +35,11 @@ proc write_table {name header rows} {
 # Design
 # ============================================================================
 
-# Libraries
+# Libraries, SLVT too, which the top's ECO stage may use
 suppress_msg 1212
+if {"SLVT" ni $vt_list} {
+    lappend vt_list SLVT
+}
 foreach lib [liberty_files $flat::corner] {
     read_liberty $lib
 }
