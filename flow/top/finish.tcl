@@ -14,7 +14,9 @@ set_top_parasitic_estimates
 # Fill
 # ============================================================================
 
-filler_placement $filler_cells
+# The ECO stage's SLVT cells need fillers of their own flavour beside them
+# (DPL-0050 without).
+filler_placement [concat $filler_cells FILLER_ASAP7_75t_[vt_tag $eco_flavour] FILLERxp5_ASAP7_75t_[vt_tag $eco_flavour]]
 global_connect
 check_placement -verbose
 require_connected_supplies
