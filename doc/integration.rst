@@ -22,6 +22,10 @@ The strip uses M1 to M7 for signals and M8 and M9 for its power mesh. The
 integrator's grid connects to the M9 straps at the bump sites given in the
 power section of the specification.
 
+The tile's netlist uses the kit's LVT and RVT cells. The top's netlist also
+has SLVT cells, from the timing repair of its routed layout, so its timing
+and layout views include that flavour.
+
 2 Port timing
 =============
 

@@ -693,7 +693,13 @@ meets it (its clocks check). In the top's eighth pass seven ``ring_clk``
 register pins on one BUFx8 leaf missed it (64.2 ps at TT, 75.7 ps at SS on
 the same parasitics). The top's ECO stage therefore gives each driver of a
 register clock pin over 62 ps at SS the next drive strength, in up to three
-passes, before its repair: about 53 ps at TT by that ratio.
+passes, before its repair: about 53 ps at TT by that ratio. Upsizing alone
+left five pins of that leaf at 61.2 ps at TT with a BUFx24, because its 20
+registers stand in two groups 52 um apart. A leaf with a pin over 62 ps at
+SS whose sinks leave a gap of at least 20 um in x is therefore split at
+that gap first: the group farther from the driver gets a second buffer of
+the same master, fed from the driver's input net, so both groups stay one
+buffer below the tree.
 
 9.6 Crossings
 -------------
