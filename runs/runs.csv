@@ -81,3 +81,7 @@ top_eco_eighth_fourth_round1,vqm_top,ECO fourth run round 1 (round 2's extractio
 top_eco_eighth_fourth_round2,vqm_top,ECO fourth run round 2 after its repair (estimate on round 1's extraction),-16.3,-81.5,5.1,,,,,top_eighth_pass.rst
 top_final_eighth_eco_fourth,vqm_top,finish after the ECO fourth run (extracted SS setup / FF hold),-16.3,-81.5,5.1,,0,,,top_eighth_pass.rst
 top_signoff_eighth_eco_fourth,vqm_top,signoff run on the ECO fourth run's GDS (setup SS / hold FF),-12.4,-47.3,-1.7,,0,,,top_eighth_pass.rst
+top_eco_eighth_fifth_round1,vqm_top,ECO fifth run round 1 (round 2's extraction; SS setup / FF hold),10.1,0,3.5,,0,,,top_eighth_pass.rst
+top_eco_eighth_fifth_round2,vqm_top,ECO fifth run round 2 after its repair (estimate on round 1's extraction),10.1,0,5.0,,0,,,top_eighth_pass.rst
+top_final_eighth_eco_fifth,vqm_top,finish after the ECO fifth run (extracted SS setup / FF hold),10.1,0,5.0,,0,,,top_eighth_pass.rst
+top_signoff_eighth_eco_fifth,vqm_top,signoff run on the ECO fifth run's GDS (setup SS / hold FF),9.3,0,5.2,,0,8410.95,,top_eighth_pass.rst

@@ -481,14 +481,176 @@ check-slvt          0% at both levels
 check-ir-rails      VDD 2.174%, VSS 2.055% of 3% (tile run of 74517e8, this run)
 ==================  ==============================================================
 
-10 Open
+10 Probes of the fourth run's GDS
+=================================
+
+Sessions on the fourth run's final database and SPEF, with the flow's
+constraints, reproduced the sign-off figures exactly once the SPEF was
+read before the SDC. The SDC's port budgets take their reference register
+(the one nearest the mean clock arrival) when they are read, and the
+repair session read them on placement estimates:
+
+==========================  =============  ==================================
+Corners, order              Setup at SS    Hold at FF
+==========================  =============  ==================================
+FF, SDC before SPEF         -              +5.1 ps (the flow's figure)
+FF, SPEF before SDC         -              -1.7 ps, scan_in[39] (sign-off's)
+SS, SPEF before SDC         -12.4 ps       -
+SS and FF, SPEF before SDC  -13.5 ps       -2.8 ps
+==========================  =============  ==================================
+
+With both corners loaded the reference is the register nearest the mean
+at both, which is about 1 ps more pessimistic than either corner alone.
+
+Three fixes for the dequeue request's paths were tried in probes and not
+kept. A repeater halfway along the 116 um wire from the port buffer to
+the first gate made the path 6.8 ps slower, on placement estimates for
+that net before and after. A clock delay buffer for the match registers
+qualified only two of the eight, since the tail store's match registers
+have 1.3 to 27 ps on their own outputs. The head SRAM's outputs have
+62.7 ps of setup, but its address pins only +14.6 ps of hold at FF, so its
+clock was not delayed either. These paths run through ten LVT gates, and
+the specification allows up to 25% SLVT cells at each level, of which the
+top had none.
+
+11 ECO stage, fifth run
+=======================
+
+The fifth run (78b910f and 4a81214, ``make gds-top THREADS=12`` from a
+checkout of 39d57f5 with the ECO changes, on this pass's routed database)
+changes the repair session in three ways:
+
+- it reads the SPEF before the SDC, as above, and so does the finish
+  stage;
+- it may swap cells to SLVT, whose views the ECO, finish and flat timing
+  sessions read and whose layout the top's stream merges;
+- a clock leaf with a register pin over 62 ps at SS and a gap of at least
+  20 um between its sinks gets a second buffer, fed from the leaf
+  driver's input net, for the group farther from the driver.
+
+The first finish stage stopped in fill (``[ERROR DPL-0050] No fillers
+found for SLVTN``); with the SLVT fillers in its list (4a81214) it and the
+stream completed. The stage took 1 h 25 min, at a peak of 25.1 GB. The
+round figures are those of the round's own extraction, SS and FF loaded:
+
+=====================  ========================  =====================
+Item                   Round 1                   Round 2
+=====================  ========================  =====================
+Before repair          -25.1 ps, -4.1 ps         +10.1 ps, +3.5 ps
+Slew drivers upsized   8                         0
+Clock leaves split     1 (10 of 20 registers,    0
+                       gap 52.3 um)
+Clock leaf drivers     0 (no pin over 62 ps)     0
+Cells resized          158 (1 up, 157 to SLVT)   0
+Hold buffers           12                        5
+After repair           +10.1 ps, +5.0 ps         +10.1 ps, +5.0 ps
+Edits applied          239                       25
+Swaps kept wired       157                       0
+Nets routed again      44 (global 13 s)          10 (global 9 s)
+Detailed route         809 34 25 36 0, 28 min    3 0, 27 min
+=====================  ========================  =====================
+
+The fourth run routed 189 and 49 nets again, for 235 and 61 edits. The
+finish stage's report on its extraction of the GDS's database::
+
+    wns max 0.0
+    tns max 0.0
+    worst slack min 5.0
+
+Its worst clk path has +10.1 ps. The top has 157 SLVT cells of 57,175,
+0.27% (``make check-slvt``).
+
+12 Sign-off run on the fifth run's GDS
+======================================
+
+``signoff run signoff/vqm_top.toml -j 12 --record`` from the same checkout
+(1 h 05 min)::
+
+    SIGNOFF FAIL vqm_top (not signed off): 25 passed; failed: ir, slack, clocks; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+    fail drop/VSS: 3.2063 % (at most 2), 22.4 mV at u_tile2 (721.104, 64.485)
+    fail drop/VDD: 3.3259 % (at most 2), 23.3 mV at u_tile2 (721.104, 64.869)
+
+The slack and clocks checks fail only on their pending rows::
+
+    fail pending/*: nothing fails under the pending row vqm_top:slack: remove the row
+    fail pending/*: nothing fails under the pending row vqm_top:clocks: remove the row
+
+Both rows are removed, and the IR miss gets a row of its own. A run of
+``--only slack,clocks,ir,levels -j 8`` with its own ``--out`` (about
+38 min) then gives::
+
+    PASS  slack        39 of 39 items passed, 420 s
+    OPEN  ir           0 of 2 items passed, 807 s
+    PASS  clocks       16 of 16 items passed, 1287 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    figures: period_ns=1 setup_slack_ns=0.009318 hold_slack_ns=0.005158
+
+==========================  ========================  ========================
+Item                        Fourth run's GDS          Fifth run's GDS
+==========================  ========================  ========================
+Setup, SS                   -12.4 ps, 8 endpoints     +9.3 ps
+Output setup, SS            pass                      pass
+Hold, FF                    -1.7 ps, 1 endpoint       +5.2 ps
+Clock slew at TT            61.2 ps on 5 pins         pass
+Static IR, top              VDD 1.77%, VSS 1.66%      VDD 3.33%, VSS 3.21%
+                            (no tile power)           (54.9 mW a tile)
+DRC, LVS, gate-level sim    pass                      pass (DRC on 297 of
+                                                      1,484 windows)
+Mutants, top                pass                      pass
+==========================  ========================  ========================
+
+The IR check is the first one with the tiles' power: its own run's
+54.9 mW for each tile, which the fourth run's check left out (its note
+named vqm_tile among the blocks with no power). The analysis places each
+tile's current at one node near the tile's centre, and the four tiles
+read 21.2, 21.3, 23.3 and 14.8 mV there (ir/VDD.voltage.csv), against
+under 12.4 mV anywhere else. The grid over the tiles has M7 straps every
+10.8 um with one M6 to M7 via array at each crossing of a tile strap. It
+is the grid of the floorplan stage, so it changes with the next pass
+through the top's floorplan. The estimate of the first placement, with
+34 mW a tile, gave 1.89%, which scales to about 3% at 54.9 mW.
+
+The own checks on the same build (``make ... THREADS=3``):
+
+==================  ==============================================================
+Check               Result
+==================  ==============================================================
+check-flat-timing   fail, 3 items: func SS setup -54.6 ps (108 endpoints, top into
+                    tiles 1 and 2's fwd_out registers), hold -7.2 ps at FF in func
+                    and shift (19 endpoints, tile 2 into tile 3)
+check-tile-budgets  fail, 57 items
+check-clock-skew    fail, 21 items, the eighth pass's tree as before
+check-scan-shift    top 56 of 56 chains
+check-four-state    top 0 of 18 control outputs unknown (RTL and final netlist)
+check-utilization   tile 54.60%, top region 53.00%
+check-slvt          tile 0%, top 0.27% (157 of 57,175 cells)
+check-ir-rails      fail: VDD 3.734% (tile 0.408 + top 3.326), VSS 3.597%
+                    (tile 0.391 + top 3.206) of 3%
+==================  ==============================================================
+
+The flat setup miss was read path by path. On tile 2's
+fwd_in_req_wdata[6] the top's view, with the tile's timing view, gives
++13.4 ps and the flat analysis -54.6 ps. The view's setup value at that
+pin is a scalar, 84.2 ps, taken with an ideal edge at the pin. The top
+drives the pin from an AO21x1 with 265 ps of slew, and flat the path from
+the pin to the lane register's D takes 308.6 ps against the tile's clock
+insertion of 180.3 ps, which makes 152 ps. The launching register is also
+clocked 71.6 ps after the capturing one. A probe that gave each top driver
+of a tile input over 60 ps at SS the next drive strength found 1,144 such
+pins, and after three passes (1,739 size steps on 778 cells) 919 were still over,
+so sizing cannot bound that slew; it was not kept. The flat hold miss runs
+from tile 2 straight into tile 3, whose clock pin buffer is reached
+116.8 ps later at FF through the north channel.
+
+13 Open
 =======
 
-- Setup from s_deq_req_queue into the head and tail stores' match
-  registers and SRAMs (-12.4 ps in the sign-off run), which sizing cannot
-  fix. A later clock at the match registers alone, or less insertion at
-  the root of the register tree (section 9), is the next step.
-- Five ring_clk register pins over 62 ps at SS on one leaf whose driver is
-  already the largest buffer. Splitting that leaf is a clock tree change.
+- IR at the top with the tiles' power, VDD 3.33% and VSS 3.21% against
+  2%: the grid over the tiles, at the next pass through the floorplan.
+- Flat timing: the tile views' scalar input constraints against the top's
+  slow edges into the tiles, and the clock skew between the levels and
+  between tiles 2 and 3, which the ninth pass's balance addresses. A slew
+  bound at the tile pins belongs in the top's placement and repair, with
+  views characterized at that slew.
 - The shared ECO round (the tile's) loses the wires of threshold-swapped
   cells, as described in section 8.

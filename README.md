@@ -102,6 +102,22 @@ at TT 61.2 ps against 60 ps on 5 pins of one ring clock leaf) and levels,
 since the tile's own run on the same tile GDS is open on its mutants alone
 (runs/top_eighth_pass.rst, section 9).
 
+The stage's fifth run (`78b910f`, `4a81214`) reads the extraction before
+the constraints, so that the port budgets take the same reference register
+as sign-off, lets the repair swap to SLVT, and splits a clock leaf whose
+registers stand in two distant groups. Its GDS ends at WNS +10.1 ps on the
+clock's paths and hold +5.0 ps on the finish stage's extraction, with 157
+SLVT cells (0.27%). Its whole `signoff run` (`-j 12 --record`) gives
+SIGNOFF FAIL with 25 checks passing (setup +9.3 ps, hold +5.2 ps). Setup, hold and clock slew now pass. The IR check is the
+first with the tiles' power (54.9 mW each, from the tile's own run), placed
+at one node near each tile's centre, and reads VDD 3.33% and VSS 3.21%
+against the top's 2%; the earlier figures left the tiles' power out. The
+levels check stays open while the tile's run is open on its mutants
+(runs/top_eighth_pass.rst, sections 10 to 12). The flat timing miss
+(-54.6 ps) comes from the tile views' scalar input constraints, taken with
+an ideal edge, against the top's slow edges into the tiles (1,144 pins over
+60 ps at SS), and from the clock skew that the ninth pass balances.
+
 A new whole run of the tile (`signoff run signoff/vqm_tile.toml -j 3
 --record` at `74517e8`, on its GDS and the current RTL) gives SIGNOFF OPEN
 with 26 checks passing and only the mutants open, as before. The tile
@@ -126,17 +142,17 @@ the SRAMs' typical-only timing views are estimates.
 | Tile slew, capacitance, DRC, LVS | as specified | pass | same |
 | Tile static IR drop | 1% (its share of 3%) | VDD 0.41%, VSS 0.39% | same |
 | Tile utilization | 54% at freeze | 53.94% placed, 54.60% routed (fourth pass); top region 53.00% routed (eighth pass) | `make check-utilization` |
-| SLVT share | at most 25% | tile 0% (fourth pass), top 0% of 57,157 cells (eighth pass, routed) | `make check-slvt` |
+| SLVT share | at most 25% | tile 0% (fourth pass), top 0.27% (157 of 57,175 cells, eighth pass after the ECO stage's fifth run) | `make check-slvt` |
 | Strip | 8:1, channels at most 10 um | 1,056.3 x 132.0 um, channels 4 to 6 um | `make floorplan-top` |
 | Top logic cells | at most 48,000 | 47,672 with buffers (synthesis of the seventh pass's RTL) | `make synth-top` |
 | Top setup at SS after repair (estimate) | slack at least 0 | ninth pass WNS -17.0 ps, TNS -0.06 ns, hold +7.2 ps (eighth -11.7 ps, -0.04 ns), estimated wires | `make repair-top`, runs/top_ninth_pass.rst |
 | Top global routing | no overflow | 0. Eighth pass: WNS -24.0 ps (TNS -0.15 ns), hold +10.0 ps at the stage's end; ninth pass -8.5 ps (TNS -0.05 ns), +10.0 ps | `make global-route-top`, runs/top_eighth_pass.rst, runs/top_ninth_pass.rst |
 | Top detailed routing | no violation | eighth pass 0 after 33 iterations (3 h 30 min); sixth pass 0 after 20 (4 h 49 min); ninth pass stopped at 203 after 21 (4 h 07 min) | `make route-top THREADS=12`, runs/top_eighth_pass.rst, runs/top_ninth_pass.rst |
-| Top setup and hold at SS and FF, extracted (estimate) | slack at least 0 | eighth pass after the ECO stage's fourth run: setup -12.4 ps (8 endpoints), output setup pass, hold -1.7 ps (1 endpoint), no pin over the slew limit, clock slew at TT 61.2 ps on 5 pins; before the ECO stage -23.8 ps, -26.0 ps, -2.8 ps, 8 pins, 64.2 ps on 7 pins | `signoff run signoff/vqm_top.toml`, runs/top_eighth_pass.rst, sections 6 and 9 |
-| Top IR, DRC, LVS, gate-level simulation | as specified | eighth pass after the ECO stage: pass (DRC on 297 of 1,484 windows); static IR VDD 1.77%, VSS 1.66%; with the tile, VDD 2.174% and VSS 2.055% of 3% (`make check-ir-rails` on both runs' reports) | same |
-| Flat timing, tile budgets, clock skew | met | eighth pass after the ECO stage, routed: fail 3, 57 and 21 items (before the ECO stage 5, 58 and 21; runs/top_eighth_pass.rst, section 9) | `make check-flat-timing check-tile-budgets check-clock-skew` |
-| Scan shift, every chain | each chain's length and polarity | tile 8 of 8 (fourth routed tile), top 56 of 56 (eighth pass after the ECO stage) | `make check-scan-shift-tile check-scan-shift-top` |
-| Control outputs after reset (four-state) | none unknown | tile 0 of 15 (fourth routed tile), top 0 of 18 (RTL and routed netlist, eighth pass after the ECO stage) | `make check-four-state-tile check-four-state-top` |
+| Top setup and hold at SS and FF, extracted (estimate) | slack at least 0 | eighth pass after the ECO stage's fifth run: setup, output setup and hold pass, no pin over the slew limit, clock slew at TT pass; fourth run -12.4 ps (8 endpoints), hold -1.7 ps, 61.2 ps on 5 pins | `signoff run signoff/vqm_top.toml`, runs/top_eighth_pass.rst, sections 9 and 12 |
+| Top IR, DRC, LVS, gate-level simulation | as specified | eighth pass after the ECO stage's fifth run: DRC (297 of 1,484 windows), LVS and gate-level simulation pass; static IR with the tiles' power VDD 3.33%, VSS 3.21% against 2% (fourth run, without it, 1.77% and 1.66%); both levels VDD 3.734% and VSS 3.597% of 3% (`make check-ir-rails`) | same |
+| Flat timing, tile budgets, clock skew | met | eighth pass after the ECO stage's fifth run, routed: fail 3, 57 and 21 items (flat setup -54.6 ps, hold -7.2 ps; runs/top_eighth_pass.rst, section 12) | `make check-flat-timing check-tile-budgets check-clock-skew` |
+| Scan shift, every chain | each chain's length and polarity | tile 8 of 8 (fourth routed tile), top 56 of 56 (eighth pass after the ECO stage's fifth run) | `make check-scan-shift-tile check-scan-shift-top` |
+| Control outputs after reset (four-state) | none unknown | tile 0 of 15 (fourth routed tile), top 0 of 18 (RTL and routed netlist, eighth pass after the ECO stage's fifth run) | `make check-four-state-tile check-four-state-top` |
 
 Open items stand in `signoff/pending`, each with its figure, and the later
 cases that the benches and models found are listed in
