@@ -108,8 +108,8 @@ as sign-off, lets the repair swap to SLVT, and splits a clock leaf whose
 registers stand in two distant groups. Its GDS ends at WNS +10.1 ps on the
 clock's paths and hold +5.0 ps on the finish stage's extraction, with 157
 SLVT cells (0.27%). Its whole `signoff run` (`-j 12 --record`) gives
-SIGNOFF FAIL with 25 checks passing (setup +9.3 ps, hold +5.2 ps). Setup, hold and clock slew now pass. The IR check is the
-first with the tiles' power (54.9 mW each, from the tile's own run), placed
+SIGNOFF FAIL with 25 checks passing, and setup (+9.3 ps), hold (+5.2 ps)
+and clock slew now pass. The IR check is the first with the tiles' power (54.9 mW each, from the tile's own run), placed
 at one node near each tile's centre, and reads VDD 3.33% and VSS 3.21%
 against the top's 2%; the earlier figures left the tiles' power out. The
 levels check stays open while the tile's run is open on its mutants
@@ -148,7 +148,7 @@ the SRAMs' typical-only timing views are estimates.
 | Top setup at SS after repair (estimate) | slack at least 0 | ninth pass WNS -17.0 ps, TNS -0.06 ns, hold +7.2 ps (eighth -11.7 ps, -0.04 ns), estimated wires | `make repair-top`, runs/top_ninth_pass.rst |
 | Top global routing | no overflow | 0. Eighth pass: WNS -24.0 ps (TNS -0.15 ns), hold +10.0 ps at the stage's end; ninth pass -8.5 ps (TNS -0.05 ns), +10.0 ps | `make global-route-top`, runs/top_eighth_pass.rst, runs/top_ninth_pass.rst |
 | Top detailed routing | no violation | eighth pass 0 after 33 iterations (3 h 30 min); sixth pass 0 after 20 (4 h 49 min); ninth pass stopped at 203 after 21 (4 h 07 min) | `make route-top THREADS=12`, runs/top_eighth_pass.rst, runs/top_ninth_pass.rst |
-| Top setup and hold at SS and FF, extracted (estimate) | slack at least 0 | eighth pass after the ECO stage's fifth run: setup, output setup and hold pass, no pin over the slew limit, clock slew at TT pass; fourth run -12.4 ps (8 endpoints), hold -1.7 ps, 61.2 ps on 5 pins | `signoff run signoff/vqm_top.toml`, runs/top_eighth_pass.rst, sections 9 and 12 |
+| Top setup and hold at SS and FF, extracted (estimate) | slack at least 0 | eighth pass after the ECO stage's fifth run: setup +9.3 ps, hold +5.2 ps, output setup pass, no pin over the slew limit, clock slew at TT pass; fourth run -12.4 ps (8 endpoints), hold -1.7 ps, 61.2 ps on 5 pins | `signoff run signoff/vqm_top.toml`, runs/top_eighth_pass.rst, sections 9 and 12 |
 | Top IR, DRC, LVS, gate-level simulation | as specified | eighth pass after the ECO stage's fifth run: DRC (297 of 1,484 windows), LVS and gate-level simulation pass; static IR with the tiles' power VDD 3.33%, VSS 3.21% against 2% (fourth run, without it, 1.77% and 1.66%); both levels VDD 3.734% and VSS 3.597% of 3% (`make check-ir-rails`) | same |
 | Flat timing, tile budgets, clock skew | met | eighth pass after the ECO stage's fifth run, routed: fail 3, 57 and 21 items (flat setup -54.6 ps, hold -7.2 ps; runs/top_eighth_pass.rst, section 12) | `make check-flat-timing check-tile-budgets check-clock-skew` |
 | Scan shift, every chain | each chain's length and polarity | tile 8 of 8 (fourth routed tile), top 56 of 56 (eighth pass after the ECO stage's fifth run) | `make check-scan-shift-tile check-scan-shift-top` |
