@@ -31,7 +31,7 @@ signoff-top:  $(SIGNOFF_DIR)/vqm_top.verdict
 # Only SIGNOFF PASS at both levels and every own check passing is a pass.
 OWN_CHECKS := check-scan-shift-tile check-scan-shift-top \
               check-four-state-tile check-four-state-top \
-              check-flat-timing check-tile-budgets check-clock-skew \
+              check-flat-timing check-tile-budgets check-clock-skew check-budget-pairs \
               check-utilization check-slvt check-ir-rails
 
 signoff: $(SIGNOFF_DIR)/vqm_tile.verdict $(SIGNOFF_DIR)/vqm_top.verdict

@@ -3,7 +3,8 @@
 # ============================================================================
 
 .PHONY: check-flat-timing check-tile-budgets check-clock-skew \
-        check-flat-timing-bad check-tile-budgets-bad check-clock-skew-bad flat-inputs
+        check-flat-timing-bad check-tile-budgets-bad check-clock-skew-bad flat-inputs \
+        check-budget-pairs check-budget-pairs-bad
 
 FLAT_MODES         := func shift
 FLAT_CORNERS       := SS FF
@@ -125,3 +126,29 @@ check-tile-budgets-bad: $(FLAT_BAD_DIR)/budgets/session.tsv
 
 check-clock-skew-bad: $(FLAT_BAD_DIR)/skew/session.tsv
 	$(FLAT_JUDGE) skew --skew-limit-ps $(FLAT_SKEW_LIMIT_PS) --expect-fail "SS clk u_tile3" $(<D) | tee $(<D)/judge.txt
+
+# ----------------------------------------------------------------------------
+# Budget pairs
+# ----------------------------------------------------------------------------
+# Facing pins across a channel, and the top's ports wired to tile pins, must
+# leave one period less the setup uncertainty between their budgets, plus the
+# wire. This needs only the synthesized netlists' ports, so it runs with no
+# layout, on the 30 ps of channel wire that the specification allows. The bad
+# input restores the return lane's 150 ps, on which the check must fail.
+PAIR_WIRE_PS := 30
+PAIR_SCRIPTS := scripts/flat_timing/budget_pairs.tcl scripts/flat_timing/boundary.tcl
+
+# run_budget_pairs: tile budget SDC files, pair that must fail
+define run_budget_pairs
+	mkdir -p $(BUILD)/checks
+	PAIR_TILE_NETLIST=$(TILE_NETLIST) PAIR_TOP_NETLIST=$(TOP_NETLIST) PAIR_TILE_SDC="$(1)" \
+	PAIR_TOP_SDC=constraints/vqm_top.func.sdc PAIR_WIRE_PS=$(PAIR_WIRE_PS) PAIR_EXPECT_FAIL="$(2)" \
+	  tclsh scripts/flat_timing/budget_pairs.tcl
+endef
+
+check-budget-pairs: $(TILE_NETLIST) $(TOP_NETLIST) $(PAIR_SCRIPTS)
+	$(call run_budget_pairs,$(FLAT_BUDGET_SDC),) | tee $(BUILD)/checks/budget_pairs.txt
+
+check-budget-pairs-bad: $(TILE_NETLIST) $(TOP_NETLIST) $(PAIR_SCRIPTS) tests/cases/budget_pairs_old.sdc
+	$(call run_budget_pairs,$(FLAT_BUDGET_SDC) tests/cases/budget_pairs_old.sdc,ret_in_) \
+	  | tee $(BUILD)/checks/budget_pairs_bad.txt

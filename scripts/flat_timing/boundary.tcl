@@ -21,7 +21,9 @@ set sdc_ignored {
 
 # Returns the port delays, {port {direction input|output max {clock ps} min
 # {clock ps}}}, and the clocks, {clock {port name period ps setup ps hold ps}}.
-proc read_budgets {files ports} {
+# With the ports' directions, {port input|output}, get_ports also takes a
+# direction filter, as the top's SDC uses.
+proc read_budgets {files ports {directions {}}} {
     global sdc_ignored
     set reader [interp create -safe]
     foreach command $sdc_ignored {
@@ -32,7 +34,8 @@ proc read_budgets {files ports} {
     }
     $reader eval {proc at_mean_arrival {clock} {list -clock $clock}}
     $reader eval {proc mean_clock_arrival args {return 0}}
-    $reader alias get_ports             budget_get_ports $ports
+    $reader eval {proc get_name {object} {return $object}}
+    $reader alias get_ports             budget_get_ports $ports $directions
     $reader alias get_clocks            budget_get_clocks
     $reader alias all_clocks            budget_get_clocks *
     $reader alias create_clock          budget_create_clock
@@ -56,12 +59,24 @@ proc read_budgets {files ports} {
 }
 
 # A port matches a pattern by its own name or, for a bus bit, by its bus.
-proc budget_get_ports {ports args} {
+proc budget_get_ports {ports directions args} {
     set patterns {}
-    foreach word $args {
+    set direction ""
+    for {set i 0} {$i < [llength $args]} {incr i} {
+        set word [lindex $args $i]
         if {$word eq "-quiet"} continue
+        if {$word eq "-filter"} {
+            set filter [lindex $args [incr i]]
+            if {![regexp {^direction\s*==\s*(input|output)$} $filter -> direction] || ![llength $directions]} {
+                error "get_ports -filter \"$filter\" is not read for budgets"
+            }
+            continue
+        }
         if {[string match -* $word]} { error "get_ports $word is not read for budgets" }
         lappend patterns {*}$word
+    }
+    if {$direction ne ""} {
+        set ports [lmap port $ports { if {[dict get $directions $port] eq $direction} { set port } else continue }]
     }
     set found {}
     foreach pattern $patterns {
@@ -74,7 +89,7 @@ proc budget_get_ports {ports args} {
                 set matched 1
             }
         }
-        if {!$matched} { error "get_ports $pattern matches no port of the tile" }
+        if {!$matched} { error "get_ports $pattern matches no port" }
     }
     return [lsort -unique $found]
 }
@@ -138,10 +153,14 @@ proc budget_port_delay {direction args} {
     if {$clock eq "" || [llength $values] != 1} {
         error "set_${direction}_delay needs one clock and one delay: $args"
     }
-    foreach port [lindex $args end] {
-        foreach side $sides {
-            dict set ::budgets $port direction $direction
-            dict set ::budgets $port $side [list $clock [lindex $values 0]]
+    # The top's SDC appends whole get_ports results to its scan port lists,
+    # so each item is read as a list of ports, as OpenSTA flattens them.
+    foreach item [lindex $args end] {
+        foreach port $item {
+            foreach side $sides {
+                dict set ::budgets $port direction $direction
+                dict set ::budgets $port $side [list $clock [lindex $values 0]]
+            }
         }
     }
 }
