@@ -114,6 +114,9 @@ Target                   Measured                                            Bou
                          in all four placements
 ``check-clock-skew``     Clock arrival at every register and macro of both   Skew that the budgets assume
                          levels
+``check-budget-pairs``   Outside delays of facing tile pins, and of the      One period less the setup
+                         top's ports wired to tile pins, from both levels'   uncertainty, plus 30 ps of
+                         functional SDC                                      wire
 ``check-utilization``    Tile core and die, and macros, cells and taps over  Outline as specified, at most
                          the core (fill and decap not counted)               56.0%
 ``check-slvt``           Cells with an SLVT master at each level             At most 25%
@@ -165,3 +168,40 @@ difference between the two means adds to every path across a tile's pins.
 The check holds it to 30 ps, the bar that sign-off sets for port registers
 within one level, comparing for each tile the mean arrival at its registers
 on paths across its pins with the mean at the registers on the other side.
+
+The budgets themselves are checked against each other by
+``check-budget-pairs``, which needs only the ports of the synthesized
+netlists and runs in CI. It pairs each outer tile's ``rsp_``, ``lnk_rsp_``
+and ``cand_`` outputs with the inner tile's ``ret_in_``, each inner tile's
+``fwd_out_`` with the outer tile's ``req_``, ``lnk_req_`` and
+``cand_cmd_``, each ``ring_out_`` with the next tile's ``ring_in_``, and the
+top's ring and scan ports with the tile pins that they are wired to. The
+wire is not measured there but taken as the 30 ps that the specification
+allows (section 11).
+
+8 Hand-off
+==========
+
+``make handoff`` collects the views of both levels in ``build/handoff``
+from their final databases. The top's Liberty models are written one corner
+to a session, with the tile's model of the same corner, from the top's
+routed database and extracted SPEF. The flat timing reports are written by
+the same judges as the flat checks and are handed off whatever their
+verdict. The target fails when a report could not judge a session, or when
+any file below is missing or empty. The delivered files are listed in the
+following table.
+
+=============== =============================================================
+Folder          Files
+=============== =============================================================
+``vqm_tile/``   GDS, netlist, SPEF, abstract LEF, Liberty at SS, TT and FF,
+                and the functional and scan-shift SDC with the port budgets
+``vqm_top/``    GDS, netlist, SPEF, abstract LEF, Liberty at SS, TT and FF,
+                and the functional and scan-shift SDC
+``flat/``       Flat timing, tile budget and clock skew reports, and for each
+                mode and corner its worst paths, paths across the tile pins
+                and tables
+=============== =============================================================
+
+The Liberty models start each arc at the clock port with no source latency,
+uncertainty or derate, which the chip's own constraints add.

@@ -796,14 +796,24 @@ Ports         Dir    Outside   Worse case
 ``fwd_in_``   in     500 ps    Inner tile, from the head SRAM through the
                                crossbar
 ``fwd_out_``  out    400 ps    Inner tile, to the outer tile's input register
-``ret_in_``   in     150 ps    Inner tile, from the outer tile's output register
+``ret_in_``   in     400 ps    Inner tile, from the outer tile's output register
 ``ret_out_``  out    800 ps    Inner tile, through the return mux and the
                                fall-through buffer to a south port
-``ring_``     in/out 5 ns      Ring clock domain
+``ring_in_``, in/out 6.5 ns    Ring clock domain, tile 0 from the top's
+``ring_out_``                  ``ring_in_`` port and tile 3 to its
+                               ``ring_out_`` port
 ============= ====== ========= ============================================
 
-The top uses the same figures as the tile's arrival and required times at
-the tile pins, so the two levels add up to one period less the uncertainty.
+For every pair of pins that face each other across a channel, the two
+outside delays add up to at least one period less the 30 ps setup
+uncertainty, plus 30 ps for the channel's wire. The forward lane
+(``fwd_out_`` and ``req_``) and the return lane (``rsp_`` and ``ret_in_``)
+add up to exactly 1,000 ps. Where the top wires one of its own ports
+straight to a tile pin, the tile's outside delay must cover the port's
+outside delay and the wire. The ring pins take 6.5 ns because the top wires
+its ring ports to tile 0 and tile 3 with no register between, so the
+tile's 6.5 ns covers the top's 5 ns and leaves 1.5 ns for the wire. The top uses the same
+figures as arrival and required times at the tile pins.
 
 12 Power
 ========
