@@ -49,7 +49,7 @@ set_input_delay  {*}$outside -min 0   [get_ports fwd_in_*]
 set_output_delay {*}$outside -max 400 [get_ports fwd_out_*]
 set_output_delay {*}$outside -min 0   [get_ports fwd_out_*]
 
-set_input_delay  {*}$outside -max 150 [get_ports ret_in_*]
+set_input_delay  {*}$outside -max 400 [get_ports ret_in_*]
 set_input_delay  {*}$outside -min 0   [get_ports ret_in_*]
 set_output_delay {*}$outside -max 800 [get_ports ret_out_*]
 set_output_delay {*}$outside -min 0   [get_ports ret_out_*]
@@ -74,12 +74,20 @@ set_output_delay {*}$outside -min 0    $main_scan_out
 # ----------------------------------------------------------------------------
 # ring_clk: ring, resets and scan
 # ----------------------------------------------------------------------------
-set ring_inputs  [get_ports {ring_in_* ring_rst rst_ring scan_in[7]}]
-set ring_outputs [get_ports {ring_out_* scan_out[7]}]
+set ring_inputs  [get_ports {ring_rst rst_ring scan_in[7]}]
+set ring_outputs [get_ports {scan_out[7]}]
 set_input_delay  {*}$ring_outside -max 5000 $ring_inputs
 set_input_delay  {*}$ring_outside -min 0    $ring_inputs
 set_output_delay {*}$ring_outside -max 5000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0    $ring_outputs
+
+# The top wires its ring ports to tile 0's ring_in_ and tile 3's ring_out_
+# with no register between, so the tile leaves 1.5 ns of its ring budget to
+# that wire.
+set_input_delay  {*}$ring_outside -max 6500 [get_ports ring_in_*]
+set_input_delay  {*}$ring_outside -min 0    [get_ports ring_in_*]
+set_output_delay {*}$ring_outside -max 6500 [get_ports ring_out_*]
+set_output_delay {*}$ring_outside -min 0    [get_ports ring_out_*]
 
 # ----------------------------------------------------------------------------
 # Variation

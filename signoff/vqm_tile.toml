@@ -82,7 +82,7 @@ output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name      = ["ret_in_*"]
-input_ns  = [0.0, 0.150]
+input_ns  = [0.0, 0.400]
 
 [[timing.port]]
 name      = ["ret_out_*"]
@@ -90,8 +90,8 @@ output_ns = [0.0, 0.800]
 
 [[timing.port]]
 name      = ["ring_in_*", "ring_out_*"]
-input_ns  = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns  = [0.0, 6.5]
+output_ns = [0.0, 6.5]
 
 # Resets come from the top's reset pipelines, each registered in its clock.
 [[timing.port]]
