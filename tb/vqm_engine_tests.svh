@@ -9,6 +9,7 @@
   task automatic test_engine();
     case (case_name)
       "deadlock":   engine_deadlock();
+      "lead":       engine_lead();
       default:      fail($sformatf("no engine case named %s", case_name));
     endcase
   endtask
@@ -107,5 +108,112 @@
       fail($sformatf("%0d requests came back empty, expected none", model.empties));
     step($sformatf("%0d refills read, %0d copy-outs written", model.count_reads, model.copies_written));
     wait_segments(0, 800);
+    check_status(0, model.free_at_rest());
+  endtask
+
+  // ==========================================================================
+  // lead: refills of four streamed queues due together at the reset lead
+  // ==========================================================================
+
+  // Queues evicted at the walk distance and then streamed by both ports, two
+  // queues each, reach their leads within a few cycles of each other. Every
+  // refill must end before its queue's dequeue reaches P, so no decision of
+  // a queue falls later than the stream's own spacing allows.
+  task automatic engine_lead();
+    localparam int MARGIN = 23;
+    localparam int SLACK  = 12;
+    int          latency = (axi_latency > 0) ? axi_latency : 200;
+    int unsigned lead_value;
+    int unsigned walk_value;
+    int unsigned reserve_value;
+    bit          answered [3];
+    int          lead;
+    int          walk;
+    int          length;
+    int          count;
+    int          queue_of [4] = '{20, 21, 22, 23};
+    int          port_of [4];
+
+    power_on();
+
+    // Reset values of the lead, the walk and the reserve
+    ring_read(HOP_TOP, REFILL_LEAD, lead_value, answered[0]);
+    ring_read(HOP_TOP, WALK_DISTANCE, walk_value, answered[1]);
+    ring_read(HOP_TOP, RESERVE, reserve_value, answered[2]);
+    if (!answered[0] || !answered[1] || !answered[2]) begin
+      fail("REFILL_LEAD, WALK_DISTANCE or RESERVE not answered on the ring");
+      return;
+    end
+    lead   = (lead_value < 1) ? 1 : int'(lead_value);
+    walk   = (int'(walk_value) < lead + 1) ? lead + 1 : int'(walk_value);
+    length = walk + SEGMENT_BLOCKS + MARGIN;
+    count  = (BLOCKS - ((reserve_value < 16) ? 16 : int'(reserve_value))) / length;
+    if (count > 4)
+      count = 4;
+    for (int i = 0; i < 4; i++)
+      port_of[i] = (i < (count + 1) / 2) ? 2 : 3;
+    step($sformatf("REFILL_LEAD %0d, WALK_DISTANCE %0d, RESERVE %0d: %0d queues of %0d blocks, AXI read latency %0d",
+                   lead_value, walk_value, reserve_value, count, length, latency));
+    if (count < 1) begin
+      fail($sformatf("a queue of %0d blocks does not fit on chip above RESERVE %0d", length, reserve_value));
+      return;
+    end
+
+    // Fill and evict one segment of each queue
+    configure_axi(latency, latency, 100, 0);
+    ring_write(HOP_TOP, EVICT_THRESHOLD, 1023);
+    model.strict_eviction = 1;
+    for (int i = 0; i < length; i++)
+      for (int j = 0; j < count; j++)
+        enqueue(j % 2, queue_of[j], model.rng.range(1, 4));
+    wait_enqueue_idle(40000);
+    wait_copies(count, 40000);
+    wait_segments(count, 800);
+    ring_write(HOP_TOP, EVICT_THRESHOLD, 64);
+    model.strict_eviction = 0;
+    foreach (model.copy_queue[i])
+      if (model.copy_first_index[i] != walk)
+        fail($sformatf("copy-out of queue %0d starts %0d blocks from the head, expected %0d",
+                       model.copy_queue[i], model.copy_first_index[i], walk));
+    if (model.copies_written != count)
+      fail($sformatf("%0d copy-outs written, expected one for each of %0d queues",
+                     model.copies_written, count));
+
+    // Both ports stream their queues in turn
+    step("queues streamed, two on each port");
+    for (int i = 0; i < length; i++)
+      for (int j = 0; j < count; j++)
+        dequeue(port_of[j], queue_of[j]);
+    wait_dequeue_idle(40000);
+    model.flush();
+    if (model.block_reads != count * SEGMENT_BLOCKS || model.count_reads != count)
+      fail($sformatf("refills read %0d blocks and %0d count beats, expected %0d and %0d",
+                     model.block_reads, model.count_reads, count * SEGMENT_BLOCKS, count));
+
+    // Decision spacing of each queue against its usual spacing
+    for (int j = 0; j < count; j++) begin
+      int q = queue_of[j];
+      int gaps [$];
+      int usual;
+      if (model.taken_decision[q].size() != length) begin
+        fail($sformatf("queue %0d gave %0d blocks, expected %0d", q, model.taken_decision[q].size(), length));
+        continue;
+      end
+      for (int i = 1; i < length; i++)
+        gaps.push_back(int'(model.taken_decision[q][i] - model.taken_decision[q][i-1]));
+      gaps.sort();
+      usual = gaps[gaps.size() / 2];
+      step($sformatf("queue %0d on port %0d: decisions %0d to %0d cycles apart, usually %0d",
+                     q, port_of[j], gaps[0], gaps[$], usual));
+      for (int i = 1; i < length; i++) begin
+        int gap = int'(model.taken_decision[q][i] - model.taken_decision[q][i-1]);
+        if (gap > usual + SLACK)
+          fail($sformatf("queue %0d: block %0d (P is block %0d) decided %0d cycles after the block before it, against a spacing of %0d",
+                         q, i, walk - 1, gap, usual));
+      end
+    end
+
+    drain_all();
+    wait_segments(0, 400);
     check_status(0, model.free_at_rest());
   endtask
