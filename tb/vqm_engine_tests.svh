@@ -3,6 +3,36 @@
 // ============================================================================
 
   // ==========================================================================
+  // AXI4 addresses of the engine
+  // ==========================================================================
+
+  // Every burst address written since the test armed the watch
+  bit              address_watch = 0;
+  bit              written_burst [longint unsigned];
+  longint unsigned first_written = 0;
+  int              reads_checked = 0;
+  int              stray_reads   = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && address_watch) begin
+      if (axi_awvalid && axi_awready) begin
+        if (written_burst.size() == 0)
+          first_written = longint'(axi_awaddr);
+        written_burst[longint'(axi_awaddr)] = 1;
+      end
+      if (axi_arvalid && axi_arready) begin
+        reads_checked++;
+        if (!written_burst.exists(longint'(axi_araddr))) begin
+          stray_reads++;
+          if (stray_reads <= 5)
+            fail($sformatf("AXI read of %0d beats at %010h, where no segment was written (first write at %010h)",
+                           axi_arlen + 1, axi_araddr, first_written));
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Shared steps
   // ==========================================================================
 
@@ -10,6 +40,7 @@
     case (case_name)
       "deadlock":   engine_deadlock();
       "lead":       engine_lead();
+      "ring_reset": engine_ring_reset();
       default:      fail($sformatf("no engine case named %s", case_name));
     endcase
   endtask
@@ -215,5 +246,73 @@
 
     drain_all();
     wait_segments(0, 400);
+    check_status(0, model.free_at_rest());
+  endtask
+
+  // ==========================================================================
+  // ring_reset: a ring reset alone while segments are in DRAM
+  // ==========================================================================
+
+  // AXI_BASE returns to 0 with the ring reset, but the segments written
+  // before it must be read back from where they are, with their data.
+  task automatic engine_ring_reset();
+    localparam int unsigned BASE   = 32'h2_7e93;
+    localparam int          FIRST  = 70;
+    localparam int          COUNT  = 4;
+    localparam int          LENGTH = 22;
+    bit stalled;
+
+    power_on();
+    configure_axi(10, 40, 90, 5);
+    ring_write(HOP_TOP, AXI_BASE, BASE);
+    ring_write(HOP_TOP, REFILL_LEAD, 1);
+    ring_write(HOP_TOP, WALK_DISTANCE, 2);
+    ring_write(HOP_TOP, EVICT_THRESHOLD, 1023);
+    u_deq_north.latency_bound = 4000;
+    u_deq_south.latency_bound = 4000;
+    written_burst.delete();
+    address_watch = 1;
+
+    // Four segments written at the base
+    model.strict_eviction = 1;
+    for (int q = 0; q < COUNT; q++)
+      fill_queue(q % 2, FIRST + q, LENGTH);
+    wait_enqueue_idle();
+    wait_copies(COUNT, 40000);
+    wait_segments(COUNT, 800);
+    ring_write(HOP_TOP, CONTROL, 0);
+    model.strict_eviction = 0;
+    if (written_burst.size() != COUNT * (SEGMENT_BLOCKS + 1))
+      fail($sformatf("%0d AXI write bursts, expected %0d", written_burst.size(), COUNT * (SEGMENT_BLOCKS + 1)));
+
+    // The model places segments at the live AXI_BASE. The ones written before
+    // the reset stay at the base, so the model keeps it; the test does not
+    // read AXI_BASE again.
+    step("ring reset alone for 40 ns");
+    off_edge();
+    assert_ring_reset();
+    model.top_register[AXI_BASE] = BASE;
+    #(40.0);
+    release_ring_reset();
+
+    // Every block of every queue
+    step("every queue dequeued");
+    for (int round = 0; round < LENGTH; round++)
+      for (int q = 0; q < COUNT; q++)
+        dequeue(2 + q % 2, FIRST + q);
+    wait_progress(4000, 40000, stalled);
+    model.flush();
+    address_watch = 0;
+    for (int q = 0; q < COUNT; q++)
+      if (model.waiting(FIRST + q) != 0)
+        fail($sformatf("queue %0d still holds %0d blocks after %0d requests",
+                       FIRST + q, model.waiting(FIRST + q), LENGTH));
+    if (model.block_reads != COUNT * SEGMENT_BLOCKS || model.count_reads != COUNT)
+      fail($sformatf("refills read %0d blocks and %0d count beats at the segments, expected %0d and %0d",
+                     model.block_reads, model.count_reads, COUNT * SEGMENT_BLOCKS, COUNT));
+    step($sformatf("%0d AXI read bursts checked, %0d outside the areas written", reads_checked, stray_reads));
+    if (stalled)
+      return;
+    wait_segments(0, 800);
     check_status(0, model.free_at_rest());
   endtask
