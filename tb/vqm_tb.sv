@@ -607,6 +607,7 @@ module vqm_tb;
 
   `include "vqm_tests.svh"
   `include "vqm_age_tests.svh"
+  `include "vqm_port_tests.svh"
 
   // ==========================================================================
   // Run
@@ -639,6 +640,7 @@ module vqm_tb;
       "ordering":     test_ordering();
       "overflow":     test_overflow();
       "reset":        test_reset();
+      "turn":         test_turn();
       default:        fail($sformatf("no test named %s", test_name));
     endcase
     case (then_name)
