@@ -12,7 +12,7 @@
 
   initial begin
     #(0.2);
-    if (test_name inside {"turn"}) begin
+    if (test_name inside {"turn", "commit"}) begin
       #(PORT_WATCHDOG_NS);
       fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, PORT_WATCHDOG_NS));
       $display("BENCH FAIL: watchdog");
@@ -155,5 +155,93 @@
     turn_round(2, 62, '{63});
     turn_round(3, 64, '{65, 66, 67});
     turn_round(2, 68, '{69, 70, 71});
+    check_status(0, model.free_at_rest());
+  endtask
+
+  // ==========================================================================
+  // commit: blocks committed within eight cycles of their last beat
+  // ==========================================================================
+
+  // Late commits show mostly in the first few hundred cycles of this
+  // traffic, so the first input runs as short episodes from idle queues
+  localparam int COMMIT_EPISODES = 12;
+  localparam int COMMIT_CYCLES   = 400;
+  localparam int COMMIT_ROUNDS   = 80;
+
+  // The model judges every response. An empty response fails when a block of
+  // the queue had its last beat nine or more cycles before the earliest
+  // cycle in which the request could be decided, and a block fails when it
+  // is not the queue's head or its data differ.
+  task automatic commit_streams(int cycles);
+    int     north_queues [2] = '{10, 11};
+    int     south_queues [2] = '{20, 21};
+    int     all_queues [4]   = '{10, 11, 20, 21};
+    longint finish = cycle + cycles;
+
+    while (cycle < finish) begin
+      if (enq_backlog(0) < 2)
+        enqueue(0, north_queues[model.rng.below(2)], model.rng.range(4, 8));
+      if (enq_backlog(1) < 2)
+        enqueue(1, south_queues[model.rng.below(2)], model.rng.range(1, 3));
+      for (int port = 2; port < 4; port++)
+        if (deq_backlog(port) < 2)
+          dequeue(port, all_queues[model.rng.below(4)]);
+      @(posedge clk);
+    end
+    u_enq_north.work.delete();
+    u_enq_south.work.delete();
+    u_deq_north.work.delete();
+    u_deq_south.work.delete();
+    wait_enqueue_idle(1000);
+    wait_dequeue_idle(1000);
+  endtask
+
+  // Both dequeue ports ask for eight empty queues at every opportunity. The
+  // south source sends a one-beat block to one of them and then a one-beat
+  // block to a ninth queue, which the north source fills with an eight-beat
+  // block from the same cycle. The rounds follow each other closely enough
+  // that the sources never rest.
+  task automatic commit_pairs(int rounds);
+    localparam int SHARED = 40;
+    int busy_queues [8] = '{30, 31, 32, 33, 34, 35, 36, 37};
+
+    for (int round = 0; round < rounds; round++) begin
+      longint next_round = cycle + 6 + model.rng.below(8);
+      enqueue(1, busy_queues[model.rng.below(8)], 1);
+      enqueue(1, SHARED, 1);
+      enqueue(0, SHARED, 8);
+      while (cycle < next_round) begin
+        for (int port = 2; port < 4; port++)
+          if (deq_backlog(port) < 2)
+            dequeue(port, busy_queues[4 * (port - 2) + model.rng.below(4)]);
+        @(posedge clk);
+      end
+    end
+    u_deq_north.work.delete();
+    u_deq_south.work.delete();
+    wait_enqueue_idle(4000);
+    wait_dequeue_idle(1000);
+  endtask
+
+  task automatic test_commit();
+    power_on();
+    ring_write(HOP_TOP, CONTROL, 0);
+
+    // No exception for short blocks on both enqueue ports, and latency is
+    // left to the turn and latency tests
+    model.long_commit_window  = model.commit_window;
+    u_deq_north.latency_bound = 4000;
+    u_deq_south.latency_bound = 4000;
+
+    step("commit: blocks of 4 to 8 beats north, 1 to 3 beats south, both dequeue ports on the four queues");
+    for (int episode = 0; episode < COMMIT_EPISODES; episode++) begin
+      commit_streams(COMMIT_CYCLES);
+      drain_all(20000);
+    end
+
+    step("commit: one-beat block beside two appends to one queue, dequeue ports busy on eight queues");
+    commit_pairs(COMMIT_ROUNDS);
+    drain_all(20000);
+    $display("commit: %0d blocks dequeued, %0d empty responses", model.dequeued, model.empties);
     check_status(0, model.free_at_rest());
   endtask

@@ -641,6 +641,7 @@ module vqm_tb;
       "overflow":     test_overflow();
       "reset":        test_reset();
       "turn":         test_turn();
+      "commit":       test_commit();
       default:        fail($sformatf("no test named %s", test_name));
     endcase
     case (then_name)
