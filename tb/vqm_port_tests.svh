@@ -12,7 +12,7 @@
 
   initial begin
     #(0.2);
-    if (test_name inside {"turn", "commit"}) begin
+    if (test_name inside {"turn", "commit", "refill_slots"}) begin
       #(PORT_WATCHDOG_NS);
       fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, PORT_WATCHDOG_NS));
       $display("BENCH FAIL: watchdog");
@@ -243,5 +243,144 @@
     commit_pairs(COMMIT_ROUNDS);
     drain_all(20000);
     $display("commit: %0d blocks dequeued, %0d empty responses", model.dequeued, model.empties);
+    check_status(0, model.free_at_rest());
+  endtask
+
+  // ==========================================================================
+  // refill_slots: a refill while the enqueue sources stream or pause
+  // ==========================================================================
+
+  // A refill reads a count beat and sixteen blocks, one block every eight to
+  // twelve cycles after the read latency, about 400 cycles with the slave at
+  // 200 cycles. The bound from the requests to the first beat of P leaves
+  // room for the two decisions and the slot alignment.
+  localparam int REFILL_BOUND  = 1000;
+  localparam int REFILL_PAUSE  = 3000;
+  localparam int SEGMENT_QUEUE_BLOCKS = 22;
+
+  // Requests only blocks whose last beat is long past, so that a late commit
+  // cannot show in this test
+  function automatic void feed_settled(int port, int first, int count);
+    int start;
+    if (deq_backlog(port) >= 2)
+      return;
+    start = model.rng.below(count);
+    for (int i = 0; i < count; i++) begin
+      int q = first + (start + i) % count;
+      if (model.committed_by(q, cycle - 56) - (asked[q] - model.judged[q]) > 0) begin
+        dequeue(port, q);
+        return;
+      end
+    end
+  endfunction
+
+  // Evicts one segment of the queue at the shortest walk, then turns
+  // eviction off
+  task automatic evict_one_segment(int queue);
+    int copies = model.copies_written;
+    ring_write(HOP_TOP, REFILL_LEAD, 1);
+    ring_write(HOP_TOP, WALK_DISTANCE, 2);
+    ring_write(HOP_TOP, CONTROL, 1);
+    fill_queue(0, queue, SEGMENT_QUEUE_BLOCKS);
+    wait_enqueue_idle();
+    ring_write(HOP_TOP, EVICT_THRESHOLD, 1023);
+    wait_copies(copies + 1, 20000);
+    wait_segments(1, 800);
+    ring_write(HOP_TOP, CONTROL, 0);
+    ring_write(HOP_TOP, EVICT_THRESHOLD, 64);
+  endtask
+
+  // Two requests on the north port: the first takes the head and makes the
+  // refill due, the second waits at P. Traffic runs every cycle until the
+  // first beat of P or the bound.
+  task automatic refill_requests(int queue, bit stream, output longint requested, output longint p_first);
+    int  starts = 0;
+    bit  in_block = 0;
+
+    dequeue(2, queue);
+    dequeue(2, queue);
+    requested = cycle + 1;
+    p_first   = -1;
+    while (p_first < 0 && cycle <= requested + REFILL_BOUND) begin
+      if (stream) begin
+        for (int port = 0; port < 2; port++)
+          if (enq_backlog(port) < 2)
+            enqueue(port, 100 + model.rng.below(16), 1);
+        feed_settled(3, 100, 16);
+      end
+      @(posedge clk);
+      if (beat_taken(2)) begin
+        if (!in_block) begin
+          starts++;
+          if (starts == 2)
+            p_first = cycle;
+        end
+        in_block = !beat_last(2);
+      end
+    end
+  endtask
+
+  task automatic refill_check(string input_name, int queue, longint requested, longint p_first);
+    if (p_first < 0)
+      fail($sformatf("refill_slots %s: no first beat of P (queue %0d) within %0d cycles of the requests in cycle %0d",
+                     input_name, queue, REFILL_BOUND, requested));
+    else
+      step($sformatf("refill_slots %s: first beat of P (queue %0d) %0d cycles after the requests",
+                     input_name, queue, p_first - requested));
+  endtask
+
+  task automatic test_refill_slots();
+    longint requested;
+    longint p_first;
+    int     reads;
+
+    power_on();
+    configure_axi(195, 205, 100, 0);
+    ring_write(HOP_TOP, AXI_BASE, 32'h0_2d41);
+    u_deq_north.latency_bound = REFILL_BOUND;
+    u_deq_south.latency_bound = REFILL_BOUND;
+
+    // Input A: both sources stream one-beat blocks to sixteen queues, which
+    // the south dequeue port takes
+    step("refill_slots A: one-beat blocks on both enqueue ports in every cycle");
+    evict_one_segment(80);
+    reads = model.block_reads;
+    for (int i = 0; i < 100; i++) begin
+      for (int port = 0; port < 2; port++)
+        if (enq_backlog(port) < 2)
+          enqueue(port, 100 + model.rng.below(16), 1);
+      feed_settled(3, 100, 16);
+      @(posedge clk);
+    end
+    refill_requests(80, 1, requested, p_first);
+    refill_check("A", 80, requested, p_first);
+    drain_all();
+    if (model.block_reads != reads + SEGMENT_BLOCKS)
+      fail($sformatf("refill_slots A: refill read %0d blocks, expected %0d",
+                     model.block_reads - reads, SEGMENT_BLOCKS));
+    wait_segments(0, 400);
+
+    // Input B: each source sends the first beat of a four-beat block and
+    // then holds valid low
+    step("refill_slots B: both enqueue sources pause after the first beat of a block");
+    evict_one_segment(81);
+    reads = model.block_reads;
+    enqueue(0, 120, 4, 0, 1, REFILL_PAUSE);
+    enqueue(1, 121, 4, 0, 1, REFILL_PAUSE);
+    begin
+      longint deadline = cycle + 100;
+      while (!(u_enq_north.beat == 1 && u_enq_south.beat == 1) && cycle < deadline)
+        @(posedge clk);
+      if (!(u_enq_north.beat == 1 && u_enq_south.beat == 1))
+        fail("refill_slots B: first beats of the paused blocks not taken in 100 cycles");
+    end
+    refill_requests(81, 0, requested, p_first);
+    refill_check("B", 81, requested, p_first);
+    wait_enqueue_idle(2 * REFILL_PAUSE);
+    drain_all();
+    if (model.block_reads != reads + SEGMENT_BLOCKS)
+      fail($sformatf("refill_slots B: refill read %0d blocks, expected %0d",
+                     model.block_reads - reads, SEGMENT_BLOCKS));
+    wait_segments(0, 400);
     check_status(0, model.free_at_rest());
   endtask

@@ -642,6 +642,7 @@ module vqm_tb;
       "reset":        test_reset();
       "turn":         test_turn();
       "commit":       test_commit();
+      "refill_slots": test_refill_slots();
       default:        fail($sformatf("no test named %s", test_name));
     endcase
     case (then_name)
