@@ -607,6 +607,7 @@ module vqm_tb;
 
   `include "vqm_tests.svh"
   `include "vqm_age_tests.svh"
+  `include "vqm_port_tests.svh"
   `include "vqm_engine_tests.svh"
 
   // ==========================================================================
@@ -640,6 +641,9 @@ module vqm_tb;
       "ordering":     test_ordering();
       "overflow":     test_overflow();
       "reset":        test_reset();
+      "turn":         test_turn();
+      "commit":       test_commit();
+      "refill_slots": test_refill_slots();
       "engine":       test_engine();
       default:        fail($sformatf("no test named %s", test_name));
     endcase
