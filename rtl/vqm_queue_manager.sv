@@ -525,20 +525,21 @@ module vqm_queue_manager (
   // Dequeue decision
   // ==========================================================================
 
-  logic            loop_busy;
-  logic            yield;
-  logic [1:0]      wait_loop;
-  logic [1:0]      last_valid;
-  logic [1:0][7:0] last_queue;
+  logic       loop_busy;
+  logic       other_loop;
+  logic       same_queue;
+  logic       yield;
+  logic [1:0] turn_owed;
 
-  assign loop_busy = |loop_match;
+  assign loop_busy  = |loop_match;
+  assign other_loop = deq_owner ? (loop_match[0] | loop_match[1]) : (loop_match[2] | loop_match[3]);
+  assign same_queue = (decide_queue[0] == decide_queue[1]);
 
-  // The port that took the queue's last block gives the next turn to the
-  // other port when that port waits for the same queue's loop.
-  assign yield = wait_loop[deq_other]
-               & (decide_queue[deq_other] == decide_q)
-               & last_valid[deq_owner]
-               & (last_queue[deq_owner] == decide_q);
+  // A waiting request is owed the next turn when the loop that holds it
+  // belongs to the other port, which then took the queue's last block.
+  // Each decision of the request takes this again from the loop table, so
+  // issues of other queues in between cannot lose it.
+  assign yield = turn_owed[deq_other] & same_queue;
 
   assign issue = deciding
                & credit[deq_owner]
@@ -550,24 +551,9 @@ module vqm_queue_manager (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wait_loop  <= '0;
-      last_valid <= '0;
-    end else begin
-      if (deciding) begin
-        wait_loop[deq_owner] <= ~issue & ~empty & loop_busy;
-      end
-      if (issue) begin
-        last_valid[deq_owner] <= 1'b1;
-        if (last_queue[deq_other] == decide_q) begin
-          last_valid[deq_other] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      last_queue[deq_owner] <= decide_q;
+      turn_owed <= '0;
+    end else if (deciding) begin
+      turn_owed[deq_owner] <= other_loop & ~empty;
     end
   end
 
