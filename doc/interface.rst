@@ -203,8 +203,9 @@ decided at the port's next head slot.
 Both dequeue ports may request the same queue. Each block goes to exactly
 one port, and the blocks leave the queue in queue order. When both ports
 wait for one queue, the port that took its previous block yields the next
-turn to the other port. The longest wait for a request on a queue that the
-other port streams is therefore twelve cycles beyond its normal latency.
+turn to the other port, whatever other queues either port has taken blocks
+from since. A request on a queue that the other port streams therefore waits
+at most twelve cycles beyond its normal latency.
 
 3.4 Enqueue and dequeue on one queue
 ------------------------------------

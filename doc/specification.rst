@@ -290,8 +290,8 @@ issued when all of the following hold:
 - no next-pointer loop of q is in flight,
 - q has no segment that waits for refill with the head at its block P
   (countdown 1, section 7.4),
-- the other dequeue port is not waiting for q while this port took q's last
-  block (section 6.4),
+- the other dequeue port's request for q did not wait at its last decision
+  for a loop of q that this port started (section 6.4),
 - the port holds a beat credit.
 
 An issued request requests beat 0 of the head block in this cycle and beats
@@ -341,11 +341,51 @@ read of its beats and its link word has been launched.
 6.4 Two dequeue ports on one queue
 ----------------------------------
 
-A port whose request was not issued because of the loop rule is waiting for
-its queue. If the other port then decides a request for the same queue and
-was the last to dequeue it, that port does not issue and waits instead. The
-two ports therefore alternate on a queue that both want, and neither waits
-more than twelve cycles beyond its normal latency.
+A port whose request is not issued because a loop of its queue is in flight
+waits for that queue. Only one loop of a queue is in flight at a time, and
+its loop table entry belongs to the port that started it, which is the port
+that took the queue's last block. Each dequeue port has a turn flag. The flag
+is set at a decision of the port's request that finds the other port's loop
+of the queue in flight, and cleared at every other decision. A port that
+decides a request for the same queue as the other port's request does not
+issue while the other port's flag is set, and its request waits. The flag is
+formed again from the loop table at every decision of the waiting request,
+so the blocks of other queues that either port takes in between do not
+change the turn.
+
+A loop of an issue in cycle c is in flight in cycles c+1 to c+6, and a
+decision of the same queue can issue from c+7 on. The north port decides one
+cycle after the south port, and the south port three cycles after the north
+port. Each port decides every four cycles, so a port that holds a request
+decides at least once during every loop. After an issue of a queue that both
+ports request, the flag of the port that issued is clear, and from its next
+decision the other port's flag is set. The two flags are never set together
+for one queue, so the two ports never both yield.
+
+The cycle in which a request of port d issues is given below, for a request
+first decided in cycle D while the other port o may request the same queue
+in any order. Streams of other queues on either port start no loop of this
+queue and set no flag for it, so they change none of the cases. Waits for a
+beat credit or a refill are not counted, because they belong to the request
+itself.
+
+================================== ============ ============ ===============================
+Loop of the queue at D             d north      d south      Course
+================================== ============ ============ ===============================
+None, o's flag clear               D            D            d issues
+None, o's flag set                 D + 12       D + 8        d took the previous block and
+                                                             yields, o issues at D + 3
+                                                             (south) or D + 1 (north)
+o's loop                           D + 4 or     D + 4        d issues at its first decision
+                                   D + 8                     after the loop, o yields if it
+                                                             decides first
+d's own loop, started at D - 4     D + 12       D + 12       o issues at D + 3 (south), or
+                                                             at D + 5 (north) after d yields
+                                                             at D + 4
+================================== ============ ============ ===============================
+
+No request therefore waits more than twelve cycles beyond its normal latency,
+and two ports that stream one queue alternate on it.
 
 6.5 Head and tail write buffers
 -------------------------------
