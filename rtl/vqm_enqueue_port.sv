@@ -179,7 +179,6 @@ module vqm_enqueue_port #(
   logic [2:0]   head_beat;
   logic         head_end;
   logic         writing;
-  logic         mid_block;
 
   assign head_queue = entry_queue[read_pointer];
   assign head_block = entry_block[read_pointer];
@@ -320,7 +319,6 @@ module vqm_enqueue_port #(
   // A block whose last beat is written in the management cycle commits in
   // that cycle. The data write reaches its SRAM three cycles later, before
   // any read that a later decision can launch.
-  logic       mid_block_next;
   logic [7:0] held_queue;
   logic [9:0] held_number;
   logic [2:0] held_count;
@@ -330,7 +328,6 @@ module vqm_enqueue_port #(
   logic [9:0] held_number_next;
   logic [2:0] held_count_next;
 
-  assign mid_block_next   = writing ? ~head_end : mid_block;
   assign append_ending    = slot_ready & head_end & end_allowed;
   assign append_pending   = held_append;
   assign keep_ending      = append_ending & ~(append_commit & ~held_append);
@@ -340,10 +337,8 @@ module vqm_enqueue_port #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      mid_block   <= 1'b0;
       held_append <= 1'b0;
     end else begin
-      mid_block   <= mid_block_next;
       held_append <= held_append_next;
     end
   end
@@ -384,10 +379,10 @@ module vqm_enqueue_port #(
   assign lookahead_possible = held_append | (ends_held != 4'd0) | enq_ready;
   assign lookahead_queue    = held_append ? held_queue : ((used != 4'd0) ? head_queue : in_queue);
 
-  // A sequence starts at the bank-0 slot between two blocks: ahead of the
-  // next transfer when urgent, else only when the port holds no beat. An
-  // urgent one still waits for any complete block held, so that the block
-  // keeps its commit time.
+  // A sequence starts at the bank-0 slot. An urgent one goes ahead of the
+  // next transfer, and may also fall inside a block whose source pauses,
+  // but it waits for any complete block held, so that the block keeps its
+  // commit time. Any other sequence waits until the port holds no beat.
   always_comb begin
     for (int c = 0; c < OUTCOMES; c++) begin
       case_first[c] = case_accept[c] ? case_end[c] : in_first;
@@ -397,7 +392,6 @@ module vqm_enqueue_port #(
                     & borrow_request
                     & ~borrow_busy
                     & ~other_busy
-                    & ~mid_block_next
                     & (case_ends[c] == 4'd0)
                     & (borrow_urgent | ((case_used[c] == 4'd0) & case_first[c]));
     end
@@ -464,7 +458,10 @@ module vqm_enqueue_port #(
   // A transfer starts only while the port can take the next block for the
   // one after it, counting the block the other port still has to take. The
   // last block above the reserve goes to one port a cycle, in turn, so the
-  // two ports never both start on it.
+  // two ports never both start on it. No transfer starts while an urgent
+  // sequence waits for either port, so that a source streaming short blocks
+  // cannot keep a complete block in the buffer at every bank-0 slot.
+  logic                urgent_waiting;
   logic                held_valid_next;
   logic                last_turn;
   logic                room_alone;
@@ -482,6 +479,7 @@ module vqm_enqueue_port #(
     end
   end
 
+  assign urgent_waiting  = borrow_request & borrow_urgent & ~other_busy;
   assign held_valid_next = (pop_valid & pop_grant) | (held_valid & ~(accept & in_first));
   assign waiting         = ~held_valid_next;
   assign room_alone      = {1'b0, free_next} > ({1'b0, reserve} + 12'(last_turn ? 0 : 1));
@@ -494,7 +492,7 @@ module vqm_enqueue_port #(
       case_ready[c] = open
                     & ~(case_start[c] | borrow_busy)
                     & (case_used[c] < 4'(DEPTH))
-                    & (~case_first[c] | (case_held[c] & block_room))
+                    & (~case_first[c] | (case_held[c] & block_room & ~urgent_waiting))
                     & case_in_time[c];
     end
   end
