@@ -138,9 +138,9 @@ The block's beat count is the number of beats in the transfer. A transfer of
 a ninth beat is therefore the first beat of the next block.
 
 ``ready`` may be low in any cycle, for example while the port waits for a
-free block, while the overflow engine uses the port's bank slots, or while
-the skid buffer is full. A port with ``ready`` high and a source that offers
-one beat per cycle takes one beat per cycle.
+free block, while the overflow engine uses or waits for the port's bank
+slots (section 4), or while the skid buffer is full. A port with ``ready``
+high and a source that offers one beat per cycle takes one beat per cycle.
 
 A block becomes part of its queue when the port commits it, which is within
 eight cycles of its last beat unless the free list is at its reserve. With
@@ -221,9 +221,15 @@ While the free list holds fewer blocks than ``EVICT_THRESHOLD``, the overflow
 engine copies up to sixteen blocks from the middle of a long queue to DRAM and
 frees them on chip. The queue's order and data are unchanged. Before the
 queue's head reaches the copied part, the engine reads the blocks back
-(refill). The ports see this only as bank slots taken from the enqueue ports
-(``ready`` low for eight cycles at a time) and, when the refill is late, as a
-longer latency of one dequeue request.
+(refill). The ports see this only at the enqueue ports' ``ready`` and, when
+the refill is late, as a longer latency of one dequeue request. The engine
+moves each block through the eight bank slots of one enqueue port, with that
+port's ``ready`` low for eight cycles. Urgent work (a refill that has reached
+its lead, or a copy-out while the free list is below ``EVICT_THRESHOLD``)
+goes ahead of new transfers. Neither enqueue port takes the first beat of a
+transfer from the engine's request until its eight cycles start, at most 24
+cycles later. The eight cycles can fall inside a transfer whose source has
+paused, and the transfer's block is unchanged.
 
 Each segment has a 4 KiB area at
 ``AXI_BASE * 2^18 + segment * 4096``, with segment numbers 0 to 63. Block i

@@ -99,13 +99,27 @@ Descriptor read    Head and tail words and the valid bit in one cycle in
 
 The overflow engine has no bank slot of its own and never uses a dequeue
 port's slots, so it cannot delay a read. It takes the eight data slots of an
-enqueue port that start at the port's bank-0 slot, between two of the port's
-blocks. It does so ahead of the port's next transfer when its work is
-urgent (a copy-out while the free list is below ``EVICT_THRESHOLD``, or a
-refill that has reached its lead), and otherwise only when the port holds no
-beat. The port's ``ready`` is low for those eight cycles. One sequence runs
-at a time over both enqueue ports, and an urgent sequence also waits until
-no complete block is left in the port's skid buffer.
+enqueue port that start at the port's bank-0 slot, and the port's ``ready``
+is low for those eight cycles. One sequence runs at a time over both enqueue
+ports. A sequence that is not urgent starts only while the port holds no
+beat.
+
+Urgent work (a copy-out while the free list is below ``EVICT_THRESHOLD``, or
+a refill that has reached its lead) goes ahead of the ports' next transfers.
+While an urgent sequence waits, neither enqueue port takes the first beat of
+a transfer. The sequence may start inside a block whose source has paused,
+and the block's later beats then keep their banks, because the sequence
+takes exactly two rounds of the port's slots. It waits only while the port
+holds a complete block whose last beat has not been written, so that the
+block keeps its commit time (section 6.1).
+
+The wait is bounded. Once the request is made, each port can still finish
+the one transfer that is open, and no other. A last beat is written no later
+than its block commits, within eight cycles of being taken (section 6.1),
+and each port has a bank-0 slot every four cycles. The slots that find a
+complete block therefore lie within eight cycles of the request or of the
+open transfer's last beat, and an urgent sequence takes its first slot at
+most 24 cycles after its request, whatever the sources do.
 
 4 Units
 =======
