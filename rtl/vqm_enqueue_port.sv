@@ -490,9 +490,9 @@ module vqm_enqueue_port #(
     for (int c = 0; c < OUTCOMES; c++) begin
       case_held[c]  = (pop_valid & pop_grant) | (held_valid & ~(case_accept[c] & in_first));
       case_ready[c] = open
-                    & ~(case_start[c] | borrow_busy)
+                    & ~(case_start[c] | borrow_busy | (case_first[c] & urgent_waiting))
                     & (case_used[c] < 4'(DEPTH))
-                    & (~case_first[c] | (case_held[c] & block_room & ~urgent_waiting))
+                    & (~case_first[c] | (case_held[c] & block_room))
                     & case_in_time[c];
     end
   end
