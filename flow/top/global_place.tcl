@@ -4,7 +4,21 @@
 
 source flow/top/setup.tcl
 
-read_top_checkpoint $::env(CHECKPOINT) SS
+# The timing-driven passes read the tile's slow view without its input slew
+# limits. With them, the rebuffering of a net that no wire step lets meet a
+# tile pin's limit ends the session on a logger error (RSZ-2007 fails to
+# format in this build). Repair at the detailed placement stage and later
+# holds the limits.
+set handle [open $tile_views/vqm_tile_SS.lib]
+set view [read $handle]
+close $handle
+regsub -all {\n *max_transition : [0-9.]+;} $view {} view
+set placement_view $top_dir/vqm_tile_SS_placement.lib
+set handle [open $placement_view w]
+puts -nonewline $handle $view
+close $handle
+
+read_top_checkpoint $::env(CHECKPOINT) SS $placement_view
 read_constraints $::env(SDC)
 set_top_parasitic_estimates
 

@@ -20,10 +20,13 @@ proc read_top_libraries {corner} {
     read_liberty $tile_views/vqm_tile_$corner.lib
 }
 
-proc read_top_checkpoint {path corner} {
+proc read_top_checkpoint {path corner {tile_view ""}} {
     global top_macros tile_views
     read_checkpoint $path $top_macros $corner
-    read_liberty $tile_views/vqm_tile_$corner.lib
+    if {$tile_view eq ""} {
+        set tile_view $tile_views/vqm_tile_$corner.lib
+    }
+    read_liberty $tile_view
 }
 
 proc read_top_checkpoint_corners {path corners} {
