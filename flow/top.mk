@@ -122,9 +122,10 @@ gds-top:          $(TOP_DIR)/final.gds
 # ----------------------------------------------------------------------------
 # Bumps, drop estimate and floorplan check
 # ----------------------------------------------------------------------------
-# The tile's logic power for the drop estimate: its placed run gives 12.9 mW
-# at TT and an activity of 0.1, before the clock tree.
-TILE_LOGIC_MW ?= 13.0
+# The tile's logic power for the drop estimate. The tile's own sign-off run
+# gives 54.9 mW in all, of which its SRAMs take 21 mW at the specification's
+# figures.
+TILE_LOGIC_MW ?= 33.9
 export TILE_LOGIC_MW
 
 $(TOP_DIR)/bumps.toml: $(TOP_DIR)/3_pdn.odb $(call sources,flow/top/bumps.tcl)
