@@ -235,7 +235,11 @@ Each segment has a 4 KiB area at
 ``AXI_BASE * 2^18 + segment * 4096``, with segment numbers 0 to 63. Block i
 of the segment (i = 0 to 15) is at offset ``128 * i``, and the count beat at
 offset 2048 holds the beat counts of the sixteen blocks, three bits each,
-block i in bits ``3*i+2:3*i``, as the count minus one.
+block i in bits ``3*i+2:3*i``, as the count minus one. A segment is always
+read back from the area that it was written to, because the engine takes a
+new ``AXI_BASE`` only while ``STATUS`` shows no segment in use and no
+eviction runs, so a new value written with segments out is first used by
+the eviction that follows the last of their refills.
 
 The outcomes where the engine meets other traffic are listed below.
 
@@ -285,7 +289,16 @@ after it rises, the ring drops every message that it holds or receives, and
 ``ring_out_valid`` is 0. Every ring register returns to its reset value, and
 the main domain receives the reset values within 64 cycles of ``ring_clk``
 after ``ring_rst_n`` rises. The main domain keeps running on the values that
-it holds until then. The queues are not affected.
+it holds until then. The queues are not affected, and segments in DRAM are
+read back from the area that they were written to (section 4).
+
+Since ``CONTROL`` returns to 1 and ``AXI_BASE`` to 0, an eviction that
+starts after the reset values have arrived, and before ``AXI_BASE`` is
+written again, writes its segment at base 0. After a ring reset alone,
+software must therefore write ``AXI_BASE`` and every other register that it
+had changed. Where an eviction can start before that write (the free list
+below 64 blocks, the reset value of ``EVICT_THRESHOLD``), the area at base 0
+must belong to this buffer.
 
 6 Ring registers
 ================

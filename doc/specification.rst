@@ -483,7 +483,10 @@ cancels the eviction. For each block it reads the link word of
 the block before it (which gives the block and its beat count), reads its
 eight beats in an engine slot sequence and writes them to DRAM in one AXI4
 burst of eight beats. The link word of X16 gives the successor Z and its
-count. The count beat follows in a burst of one beat. The segment word
+count. The count beat follows in a burst of one beat. Every AXI4 address is
+formed from the engine's own copy of ``AXI_BASE``, which takes the register's
+value only while no segment is in use and the engine is idle, so each
+segment is read back from the area that it was written to. The segment word
 {P, Z, Z's count, q} is written to the segment SRAM.
 
 Every block whose link word the walk or the copy reads is marked skip when
@@ -641,6 +644,11 @@ Tile input          Clock       Active while
 ``ring_rst``        ``ring_clk`` The ring reset is active
 ``rst_ring``        ``ring_clk`` The main reset is active, seen in ``ring_clk``
 =================== =========== ============================================
+
+A ring reset alone holds only the ring nodes and both ends of their
+crossings in reset. The main domain keeps its queues and segments and takes
+the registers' reset values as the nodes send them again. The overflow
+engine keeps the ``AXI_BASE`` of the segments in use (section 7.2).
 
 Every functional flip-flop has a synchronous reset, because the kit's scan
 flip-flops have no asynchronous reset. Only the synchronizers' flip-flops

@@ -141,6 +141,7 @@ module vqm_overflow_engine (
   logic             evict_open;
   logic             copy_urgent;
   logic             refill_blocks_ready;
+  logic [21:0]      segment_base;
   logic [11:0]      lead_floor;
   logic [11:0]      lead_plus_one;
   logic [11:0]      lead_plus_two;
@@ -368,6 +369,18 @@ module vqm_overflow_engine (
     match_queue <= evict_queue;
   end
 
+  // Segment area base
+  // AXI_BASE is taken only while no segment is in use and no eviction runs,
+  // so that every segment is read back from the area that it was written
+  // to, also after a ring reset or a write of AXI_BASE with segments out.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      segment_base <= 22'd0;
+    end else if (state == STATE_IDLE && segments_in_use == 7'd0) begin
+      segment_base <= cfg_axi_base;
+    end
+  end
+
   // ==========================================================================
   // Segment table
   // ==========================================================================
@@ -456,7 +469,7 @@ module vqm_overflow_engine (
   vqm_axi_master u_axi_master (
     .clk                (clk),
     .rst                (rst),
-    .cfg_axi_base       (cfg_axi_base),
+    .cfg_axi_base       (segment_base),
     .segment            (active_segment),
     .write_begin        (write_begin),
     .write_request      (write_request_q),
