@@ -173,8 +173,8 @@ fix and the test or run that covers it. Bench runs are named by their
      - Two streamed queues reach their leads together, and the second
        refill ends 128 cycles late.
      - serious
-     - The lead covers two refills due together and one in progress, in any
-       order of service (1,200 cycles, 150 blocks).
+     - The lead covers four refills due together and one in progress, in any
+       order of service (2,000 cycles, 250 blocks).
      - ``overflow``: two queues refilled together without a stall
 
 2 Later cases

@@ -329,8 +329,8 @@ Address Name                 Access Reset   Bits
 ======= ==================== ====== ======= =============================================
 0x000   ``EVICT_THRESHOLD``  RW     64      10:0, eviction runs while fewer blocks are free
 0x001   ``RESERVE``          RW     32      10:0, blocks that enqueue cannot take
-0x002   ``WALK_DISTANCE``    RW     176     10:0, blocks from the head to the last block kept
-0x003   ``REFILL_LEAD``      RW     160     10:0, blocks ahead of the segment at refill start
+0x002   ``WALK_DISTANCE``    RW     272     10:0, blocks from the head to the last block kept
+0x003   ``REFILL_LEAD``      RW     256     10:0, blocks ahead of the segment at refill start
 0x004   ``AXI_BASE``         RW     0       21:0, address bits 39:18 of the segment areas
 0x005   ``CONTROL``          RW     1       0, eviction enable
 0x100   ``STATUS``           R      0       31 ready, 26:16 segments in use, 10:0 free blocks

@@ -557,16 +557,29 @@ The lead must cover the refills that can be due together, in any order of
 service. Refills run one at a time. With 200 cycles of AXI4 read latency, one
 refill takes the latency, 129 beats of read data and up to four cycles of
 slot alignment for each of its sixteen blocks, about 400 cycles in all,
-including the one cycle that the register slice on R adds. Two
-queues streamed by the two dequeue ports can reach their leads together
-while a third refill is in progress, so the last of them ends up to
-3 x 400 = 1,200 cycles after its segment fell due. That is 150 blocks of a
-queue streamed at one block per eight cycles. ``REFILL_LEAD`` resets to 160,
-and ``WALK_DISTANCE`` to 176, which must exceed the lead. A lead below 1 acts
-as 1. A queue that is
-streamed while it is walked is not evicted, because the walk is no faster
-than the dequeue, so the relink check cancels it. Only cold queues are
-evicted, which is the purpose.
+including the one cycle that the register slice on R adds. A slave that
+streams its data gives about 357 cycles. Each dequeue port can stream two
+queues at one block per eight cycles (section 6.3), so four streamed queues
+can reach their leads together while a fifth refill is in progress. The last
+of them then ends up to 5 x 400 = 2,000 cycles after its segment fell due,
+which is 250 blocks of a queue streamed at one block per eight cycles.
+``REFILL_LEAD`` therefore resets to 256, and ``WALK_DISTANCE`` to 272, which
+must exceed the lead and leaves sixteen blocks for dequeues during the
+copy-out. A lead below 1 acts as 1. A queue is evicted only when it holds at
+least ``WALK_DISTANCE`` plus 17 blocks, 289 at reset.
+
+The on-chip capacity bounds this case. A segment falls due with
+``REFILL_LEAD`` blocks of its queue on chip ahead of it, and the 1,024
+blocks less ``RESERVE`` (992 at reset) hold only three such queues at a lead
+of 256, since 4 x 256 = 1,024. At most three streamed queues can therefore
+fall due together at the full lead, and a fourth falls due only after their
+dequeues have freed its blocks. The sizing for five refills leaves room for
+a due segment of a queue that is not streamed, which holds fewer blocks, to
+be served ahead of them in the rotation.
+
+A queue that is streamed while it is walked is not evicted, because the walk
+is no faster than the dequeue, so the relink check cancels it. Only cold
+queues are evicted, which is the purpose.
 
 7.6 Protocol model
 ------------------

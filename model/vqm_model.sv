@@ -37,7 +37,7 @@ package vqm_model_pkg;
 
   localparam int TOP_REGISTERS   = 6;
 
-  localparam int unsigned TOP_RESET [TOP_REGISTERS] = '{64, 32, 176, 160, 0, 1};
+  localparam int unsigned TOP_RESET [TOP_REGISTERS] = '{64, 32, 272, 256, 0, 1};
   localparam int unsigned TOP_MASK  [TOP_REGISTERS] = '{32'h7ff, 32'h7ff, 32'h7ff,
                                                         32'h7ff, 32'h3fffff, 32'h1};
   localparam int unsigned SWEEP_RESET = 32'h1;

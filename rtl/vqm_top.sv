@@ -150,7 +150,7 @@ module vqm_top #(
   // ==========================================================================
 
   // CONTROL, AXI_BASE, REFILL_LEAD, WALK_DISTANCE, RESERVE, EVICT_THRESHOLD
-  localparam logic [191:0] CONFIG_RESET = {32'd1, 32'd0, 32'd160, 32'd176, 32'd32, 32'd64};
+  localparam logic [191:0] CONFIG_RESET = {32'd1, 32'd0, 32'd256, 32'd272, 32'd32, 32'd64};
   localparam logic [191:0] CONFIG_MASK  = {32'h0000_0001, 32'h003f_ffff, 32'h0000_07ff,
                                           32'h0000_07ff, 32'h0000_07ff, 32'h0000_07ff};
 
@@ -232,8 +232,8 @@ module vqm_top #(
     if (rst) begin
       cfg_evict_threshold <= 11'd64;
       cfg_reserve         <= 11'd32;
-      cfg_walk_distance   <= 11'd176;
-      cfg_refill_lead     <= 11'd160;
+      cfg_walk_distance   <= 11'd272;
+      cfg_refill_lead     <= 11'd256;
       cfg_axi_base        <= '0;
       cfg_evict_enable    <= 1'b1;
     end else begin

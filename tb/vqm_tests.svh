@@ -708,7 +708,7 @@
   // Cold long queues evicted at the default lead, then streamed while both
   // enqueue ports keep streaming: one refill alone, then two due together
   task automatic overflow_sustained();
-    localparam int LONG = 200;
+    localparam int LONG = 300;
     int latency = (axi_latency > 0) ? axi_latency : 200;
     int worst [2];
 
