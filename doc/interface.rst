@@ -293,12 +293,12 @@ it holds until then. The queues are not affected, and segments in DRAM are
 read back from the area that they were written to (section 4).
 
 Since ``CONTROL`` returns to 1 and ``AXI_BASE`` to 0, an eviction that
-starts after the reset values have arrived, and before ``AXI_BASE`` is
-written again, writes its segment at base 0. After a ring reset alone,
-software must therefore write ``AXI_BASE`` and every other register that it
-had changed. Where an eviction can start before that write (the free list
-below 64 blocks, the reset value of ``EVICT_THRESHOLD``), the area at base 0
-must belong to this buffer.
+starts with no segment in use, after the reset values have arrived and
+before ``AXI_BASE`` is written again, writes its segment at base 0. After a
+ring reset alone, software must therefore write ``AXI_BASE`` and every other
+register that it had changed. Where an eviction can start before that write
+(the free list below 64 blocks, the reset value of ``EVICT_THRESHOLD``), the
+area at base 0 must belong to this buffer.
 
 6 Ring registers
 ================
