@@ -3,7 +3,10 @@
 // ============================================================================
 
 module vqm_descriptor_store #(
-  parameter int WIDTH = 13
+  parameter  int WIDTH   = 13,
+  parameter  int ENTRIES = 4,
+  localparam int INDEX   = $clog2(ENTRIES),
+  localparam int COUNT   = INDEX + 1
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -26,11 +29,10 @@ module vqm_descriptor_store #(
   input  logic [WIDTH-1:0] push_b_word,
 
   // Buffer state
-  output logic [2:0]       free_entries,
-  output logic             buffer_empty
+  output logic [COUNT-1:0] free_entries,
+  output logic             buffer_empty,
+  output logic             drained
 );
-
-  localparam int ENTRIES = 4;
 
   // ==========================================================================
   // Write buffer, a ring from the oldest entry on
@@ -41,23 +43,23 @@ module vqm_descriptor_store #(
   // not depend on the drain, and no entry's enable waits for the pins.
   logic [7:0]       entry_queue [ENTRIES];
   logic [WIDTH-1:0] entry_word  [ENTRIES];
-  logic [1:0]       oldest;
-  logic [2:0]       used;
-  logic [1:0]       place_a;
-  logic [1:0]       place_b;
+  logic [INDEX-1:0] oldest;
+  logic [COUNT-1:0] used;
+  logic [INDEX-1:0] place_a;
+  logic [INDEX-1:0] place_b;
   logic             drain;
 
-  assign place_a      = oldest + 2'(used);
-  assign place_b      = place_a + 2'(push_a_valid ? 1 : 0);
-  assign free_entries = 3'(ENTRIES) - used;
-  assign buffer_empty = (used == 3'd0);
+  assign place_a      = oldest + INDEX'(used);
+  assign place_b      = place_a + INDEX'(push_a_valid ? 1 : 0);
+  assign free_entries = COUNT'(ENTRIES) - used;
+  assign buffer_empty = (used == '0);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (push_b_valid && place_b == 2'(i)) begin
+      if (push_b_valid && place_b == INDEX'(i)) begin
         entry_queue[i] <= push_b_queue;
         entry_word[i]  <= push_b_word;
-      end else if (push_a_valid && place_a == 2'(i)) begin
+      end else if (push_a_valid && place_a == INDEX'(i)) begin
         entry_queue[i] <= push_a_queue;
         entry_word[i]  <= push_a_word;
       end
@@ -70,16 +72,17 @@ module vqm_descriptor_store #(
   // a cycle (read_late) takes the cycle from the drain at the last select.
   logic drain_early;
 
-  assign drain_early = ~read_select & (used != 3'd0);
+  assign drain_early = ~read_select & (used != '0);
   assign drain       = drain_early & ~read_late;
+  assign drained     = drain;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       oldest <= '0;
       used   <= '0;
     end else begin
-      oldest <= oldest + 2'(drain ? 1 : 0);
-      used   <= used + 3'(push_a_valid ? 1 : 0) + 3'(push_b_valid ? 1 : 0) - 3'(drain ? 1 : 0);
+      oldest <= oldest + INDEX'(drain ? 1 : 0);
+      used   <= used + COUNT'(push_a_valid ? 1 : 0) + COUNT'(push_b_valid ? 1 : 0) - COUNT'(drain ? 1 : 0);
     end
   end
 
@@ -125,9 +128,9 @@ module vqm_descriptor_store #(
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (push_b_valid && place_b == 2'(i)) begin
+      if (push_b_valid && place_b == INDEX'(i)) begin
         after_queue[i] = push_b_queue;
-      end else if (push_a_valid && place_a == 2'(i)) begin
+      end else if (push_a_valid && place_a == INDEX'(i)) begin
         after_queue[i] = push_a_queue;
       end else begin
         after_queue[i] = entry_queue[i];
@@ -145,9 +148,9 @@ module vqm_descriptor_store #(
     buffer_hit  = 1'b0;
     buffer_word = '0;
     for (int age = 0; age < ENTRIES; age++) begin
-      if (3'(age) < used && match[oldest + 2'(age)]) begin
+      if (COUNT'(age) < used && match[oldest + INDEX'(age)]) begin
         buffer_hit  = 1'b1;
-        buffer_word = entry_word[oldest + 2'(age)];
+        buffer_word = entry_word[oldest + INDEX'(age)];
       end
     end
   end

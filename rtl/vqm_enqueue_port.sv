@@ -43,6 +43,8 @@ module vqm_enqueue_port #(
   output logic [7:0]   lookahead_queue,
   input  logic         append_ready,
   input  logic         append_commit,
+  input  logic         tail_drained,
+  input  logic         head_room,
 
   // Engine slot sequences
   input  logic         borrow_request,
@@ -278,6 +280,21 @@ module vqm_enqueue_port #(
   // beat at the pins picks one at the end.
   localparam int OUTCOMES = 3;
 
+  // Every block holds a tail buffer entry from its last beat until the
+  // entry is drained, and each port keeps to two of the four entries, so
+  // that its append always finds one and commits in the cycle counted
+  // here. A beat is taken only while one entry is left for it and the
+  // queue manager reports room in the head buffer.
+  logic [1:0] tail_entries;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail_entries <= '0;
+    end else begin
+      tail_entries <= tail_entries + 2'((accept && in_end) ? 1 : 0) - 2'(tail_drained ? 1 : 0);
+    end
+  end
+
   logic [OUTCOMES-1:0]      case_accept;
   logic [OUTCOMES-1:0]      case_end;
   logic [OUTCOMES-1:0][3:0] case_used;
@@ -287,6 +304,7 @@ module vqm_enqueue_port #(
   logic [OUTCOMES-1:0][4:0] case_base;
   logic [OUTCOMES-1:0][4:0] case_wait;
   logic [OUTCOMES-1:0][2:0] case_commit;
+  logic [OUTCOMES-1:0]      case_room;
   logic [OUTCOMES-1:0]      case_in_time;
   logic [4:0]               base;
   logic [1:0]               beat;
@@ -306,7 +324,8 @@ module vqm_enqueue_port #(
       case_wait[c]      = base + 5'(2'(beat - owned_bank - 2'd2 - base[1:0]));
       case_commit[c]    = 3'(2'(MANAGEMENT_PHASE + 2'(PORT) - beat))
                         + ((PORT == 1 && beat[1] == 1'b0) ? 3'd4 : 3'd0);
-      case_in_time[c]   = (case_wait[c] + 5'(case_commit[c])) <= 5'd7;
+      case_room[c]      = head_room & ((3'(tail_entries) - 3'(tail_drained ? 1 : 0) + 3'(case_end[c] ? 1 : 0)) <= 3'd1);
+      case_in_time[c]   = ((case_wait[c] + 5'(case_commit[c])) <= 5'd7) & case_room[c];
     end
   end
 

@@ -18,6 +18,8 @@ module vqm_queue_manager (
   input  logic [1:0][7:0]       lookahead_queue,
   output logic                  append_ready,
   output logic [1:0]            append_commit,
+  output logic [1:0]            tail_drained,
+  output logic                  head_room,
 
   // Dequeue ports, index 0 north and 1 south
   input  logic [1:0]            head_read,
@@ -140,7 +142,7 @@ module vqm_queue_manager (
   // dequeue ports read both SRAMs, the enqueue ports the tail SRAM alone.
   logic [12:0] head_word;
   logic [9:0]  tail_word;
-  logic [2:0]  head_free_entries;
+  logic [3:0]  head_free_entries;
   logic [2:0]  tail_free_entries;
   logic        head_buffer_empty;
   logic        tail_buffer_empty;
@@ -159,11 +161,8 @@ module vqm_queue_manager (
   logic [1:0]  deq_late;
   logic [1:0]  loop_ahead;
   logic [1:0]  lookahead_valid;
-  logic [1:0]  enq_room;
   logic [1:0]  enq_read;
   logic [1:0]  enq_slot;
-  logic        tail_turn_valid;
-  logic        tail_turn;
 
   // A waiting request whose queue's loop is still running at its decision
   // reads neither SRAM: that decision can only wait or answer empty, and
@@ -183,28 +182,15 @@ module vqm_queue_manager (
     end
   end
 
-  // An enqueue port skips its read while the tail buffer is full, so that
-  // the buffer drains, since its append could not commit then. The port
-  // that skipped is owed the next free entry, so the other port also skips
-  // at three entries, and neither port starves. The north port's read in
-  // phase 2 holds the last free entry for its commit in phase 3, the cycle
-  // of the south port's read, so the south port also skips and is owed
-  // when only that entry is free. Without that, the north port's commits
-  // take every last entry while the south port reads in vain.
-  logic [1:0] tail_yield;
-
-  assign tail_yield[0] = tail_turn_valid & (tail_turn != 1'b0);
-  assign tail_yield[1] = (tail_turn_valid & (tail_turn != 1'b1)) | port_read_held;
-
-  // A read that only a last beat at the pins calls for is kept apart from
-  // the rest, so that the pins enter at the store's last selects.
+  // Each enqueue port keeps to two tail buffer entries, so its append
+  // always finds one and always reads. A read that only a last beat at the
+  // pins calls for is kept apart from the rest, so that the pins enter at
+  // the store's last selects.
   always_comb begin
     for (int e = 0; e < 2; e++) begin
       lookahead_valid[e] = lookahead_buffered[e] | lookahead_end[e];
-      enq_room[e]        = (tail_free_entries != 3'd0)
-                         & ~(tail_yield[e] & (tail_free_entries == 3'd1));
-      enq_read[e]        = lookahead_valid[e] & enq_room[e];
-      enq_slot[e]        = (lookahead_buffered[e] | lookahead_chance[e]) & enq_room[e];
+      enq_read[e]        = lookahead_valid[e];
+      enq_slot[e]        = lookahead_buffered[e] | lookahead_chance[e];
     end
   end
 
@@ -262,18 +248,9 @@ module vqm_queue_manager (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      port_read_held  <= 1'b0;
-      tail_turn_valid <= 1'b0;
-      tail_turn       <= 1'b0;
+      port_read_held <= 1'b0;
     end else begin
       port_read_held <= port_tail_read;
-      if (phase[1] && lookahead_valid[phase[0]]
-          && (tail_free_entries == 3'd0 || (phase[0] && port_read_held && tail_free_entries == 3'd1))) begin
-        tail_turn_valid <= 1'b1;
-        tail_turn       <= phase[0];
-      end else if (phase[1] && tail_turn == phase[0]) begin
-        tail_turn_valid <= 1'b0;
-      end
     end
   end
 
@@ -290,6 +267,7 @@ module vqm_queue_manager (
   logic        loop_push;
   logic [7:0]  loop_push_queue;
   logic [12:0] loop_push_word;
+  logic        tail_drain;
 
   assign head_sram_select = port_head_select | desc_grant;
   assign tail_sram_select = port_tail_select | desc_grant;
@@ -297,7 +275,8 @@ module vqm_queue_manager (
   assign tail_sram_queue = desc_grant ? desc_queue : port_read_queue;
 
   vqm_descriptor_store #(
-    .WIDTH (13)
+    .WIDTH   (13),
+    .ENTRIES (8)
   ) u_head (
     .clk           (clk),
     .rst           (rst),
@@ -313,11 +292,13 @@ module vqm_queue_manager (
     .push_b_queue  (loop_push_queue),
     .push_b_word   (loop_push_word),
     .free_entries  (head_free_entries),
-    .buffer_empty  (head_buffer_empty)
+    .buffer_empty  (head_buffer_empty),
+    .drained       ()
   );
 
   vqm_descriptor_store #(
-    .WIDTH (10)
+    .WIDTH   (10),
+    .ENTRIES (4)
   ) u_tail (
     .clk           (clk),
     .rst           (rst),
@@ -333,8 +314,34 @@ module vqm_queue_manager (
     .push_b_queue  (8'd0),
     .push_b_word   (10'd0),
     .free_entries  (tail_free_entries),
-    .buffer_empty  (tail_buffer_empty)
+    .buffer_empty  (tail_buffer_empty),
+    .drained       (tail_drain)
   );
+
+  // Tail buffer entries by enqueue port
+  // The port of each entry is kept beside the buffer, oldest first, and
+  // each drain is reported to its port a cycle later.
+  logic [3:0] tail_owner;
+  logic [1:0] tail_oldest;
+  logic [1:0] tail_place;
+
+  assign tail_place = tail_oldest + 2'(3'd4 - tail_free_entries);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail_oldest  <= '0;
+      tail_drained <= '0;
+    end else begin
+      tail_oldest  <= tail_oldest + 2'(tail_drain ? 1 : 0);
+      tail_drained <= {tail_drain & tail_owner[tail_oldest], tail_drain & ~tail_owner[tail_oldest]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit) begin
+      tail_owner[tail_place] <= enq_owner;
+    end
+  end
 
   assign head_block = head_word[9:0];
   assign head_count = head_word[12:10];
@@ -429,15 +436,31 @@ module vqm_queue_manager (
   // Append
   // ==========================================================================
 
-  // Appending to an empty queue takes a head buffer entry, and two entries
-  // stay free for the loop updates, which cannot wait. Every append needs
-  // its tail word read and a free tail buffer entry.
+  // Appending to an empty queue needs two free head buffer entries, its
+  // own and one for a loop update in the same cycle. The buffer drains in
+  // phases 2 and 3, so the loop updates, which cannot wait, still always
+  // find an entry. Every append needs its tail word read and a free tail
+  // buffer entry.
   assign append_ready     = port_read_held
                           & (tail_free_entries != 3'd0)
-                          & (append_valid | (head_free_entries >= 3'd3));
+                          & (append_valid | (head_free_entries >= 4'd2));
   assign commit           = appending & append_ready;
   assign append_head_push = commit & ~append_valid;
   assign append_commit    = {commit & enq_owner, commit & ~enq_owner};
+
+  // Head buffer room for new blocks
+  // The enqueue ports take beats only while the head buffer holds at most
+  // three entries, counting this cycle's pushes. Loop updates alone never
+  // raise it past that level between appends, and each port has at most
+  // two blocks open, so an append to an empty queue always finds its two
+  // entries, even while both dequeue ports start a loop every frame.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_room <= 1'b1;
+    end else begin
+      head_room <= (5'(4'd8 - head_free_entries) + 5'(loop_push ? 1 : 0) + 5'(appending ? 1 : 0)) <= 5'd3;
+    end
+  end
 
   // ==========================================================================
   // Loop table

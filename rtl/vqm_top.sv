@@ -269,6 +269,8 @@ module vqm_top #(
   logic [1:0]         lookahead_possible;
   logic [1:0][7:0]    lookahead_queue;
   logic [1:0]         append_commit;
+  logic [1:0]         tail_drained;
+  logic               head_room;
   logic [1:0]         borrow_request;
   logic               borrow_urgent;
   logic [1:0]         borrow_start;
@@ -321,6 +323,8 @@ module vqm_top #(
       .lookahead_queue    (lookahead_queue[e]),
       .append_ready       (append_ready),
       .append_commit      (append_commit[e]),
+      .tail_drained       (tail_drained[e]),
+      .head_room          (head_room),
       .borrow_request     (borrow_request[e]),
       .borrow_urgent      (borrow_urgent),
       .other_busy         (borrow_busy[1-e]),
@@ -471,6 +475,8 @@ module vqm_top #(
     .lookahead_queue    (lookahead_queue),
     .append_ready       (append_ready),
     .append_commit      (append_commit),
+    .tail_drained       (tail_drained),
+    .head_room          (head_room),
     .head_read          (head_read),
     .head_read_slot     (head_read_slot),
     .head_read_held     (head_read_held),
