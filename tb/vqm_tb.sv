@@ -274,6 +274,7 @@ module vqm_tb;
 
   bit      checks_armed       = 0;
   realtime main_release_time  = 0.0;
+  realtime main_assert_time   = -1.0;
   realtime ring_release_time  = 0.0;
   longint  main_release_cycle = 0;
   bit      ports_open         = 0;
@@ -297,6 +298,7 @@ module vqm_tb;
   // The model follows a reset from the moment it is asserted
   task automatic assert_main_reset();
     rst_n = 1'b0;
+    main_assert_time = $realtime;
     ports_open = 0;
     north_ready_residue = -1;
     model.main_reset();
@@ -391,12 +393,15 @@ module vqm_tb;
                      when, n_deq_valid, s_deq_valid, axi_awvalid, axi_wvalid, axi_arvalid));
   endfunction
 
+  // An assertion that falls on a clk edge is judged a picosecond later by
+  // the check at assertion, since the edge may be seen before the reset in
+  // that time step
   always @(posedge clk)
-    if (checks_armed && !rst_n)
+    if (checks_armed && !rst_n && $realtime != main_assert_time)
       check_main_outputs("rising clk");
 
   always @(negedge clk)
-    if (checks_armed && !rst_n)
+    if (checks_armed && !rst_n && $realtime != main_assert_time)
       check_main_outputs("falling clk");
 
   always @(negedge rst_n)
