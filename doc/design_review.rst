@@ -208,16 +208,20 @@ models by hand, each with what shows it and its state.
        commit took the tail buffer entry that the south port's read had
        counted on, in every frame.
      - ``+test=reset +case=random +seed=31``
-     - Partly fixed: the south port is owed the next entry (specification
-       6.5). Seeds 1 to 100 fail 10 times against 21, and what remains is
-       O3's load.
+     - Fixed with O3: each enqueue port keeps to two of the four tail
+       buffer entries, so every append makes its read and finds an entry
+       (specification 6.1).
    * - O3
      - With blocks of one to three beats on both enqueue ports, appends fill
        every cycle of the tail SRAM, and a dequeue read delays a commit
-       beyond eight cycles (up to 20).
+       beyond eight cycles (up to 20). Loop updates in every frame fill the
+       head write buffer in the same way for an append to an empty queue.
      - The top unit bench's ``short`` run, ``+test=reset +case=random`` with
        seeds 4, 48, 58, 59, 62, 69, 74, 75, 80 and 89
-     - Open, stated as an exception in the interface (section 2).
+     - Fixed: a port takes a beat only while its block can have a tail
+       buffer entry and two free head buffer entries at its commit, and the
+       head buffer has eight entries (specification 6.1 and 6.5). Short
+       blocks then run at lower rates while the dequeue ports are busy.
    * - O4
      - Several refills due together with fewer than sixteen free blocks, no
        queue to evict and both dequeue ports waiting at segments can

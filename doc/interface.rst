@@ -143,12 +143,12 @@ slots (section 4), or while the skid buffer is full. A port with ``ready``
 high and a source that offers one beat per cycle takes one beat per cycle.
 
 A block becomes part of its queue when the port commits it, which is within
-eight cycles of its last beat unless the free list is at its reserve. With
-blocks of one to three beats on both enqueue ports while the dequeue ports
-are busy, a commit can wait longer for a free cycle of the tail SRAM or the
-head write buffer. Blocks
-of one port are appended in the order of their transfers. Blocks of the two
-enqueue ports for the same queue are both kept. Their order is the order of
+eight cycles of its last beat unless the free list is at its reserve. A port
+holds ``ready`` low where a beat could otherwise end a block that commits
+later, which lowers the rate of short blocks while the dequeue ports are busy
+(the specification, section 6.1, gives the rates). Blocks of one port are
+appended in the order of their transfers. Blocks of the two enqueue ports
+for the same queue are both kept. Their order is the order of
 their commits, and that order is free: a bench can expect either block first.
 
 After a main reset the free list gives out blocks 0 to 1,023 in increasing

@@ -266,22 +266,54 @@ of q is read in the same cycle, and the append commits at its end:
 An age command allocates N in bank N[1:0] in the same cycle. Because the link
 write is launched in the commit cycle, and link requests to one bank stay in
 order through the lanes, every dequeue that sees the new tail also sees the
-new link word. An append to an empty queue waits for its next management
-cycle when the head write buffer has fewer than three free entries, since
-only such an append takes an entry, and every append waits while the tail
-write buffer is full.
-
-The tail SRAM is read by all four ports and written in the cycles that they
-leave free. An append needs one read and one write, so appends of blocks of
-one to three beats on both enqueue ports fill every cycle of a frame, and any
-dequeue read then delays a commit. Under that load a commit can come later
-than eight cycles after its last beat. This is an open item.
+new link word.
 
 A block whose last beat is written in its port's management cycle commits
 in that cycle. Its beat writes reach the SRAM three cycles later, before any
-read that a later decision can launch. The port takes a beat only if the
-beat's block can still commit within eight cycles of its last beat, which
-keeps the interface's promise.
+read that a later decision can launch. Every append commits in the first
+management cycle of its port that contains or follows its last beat write,
+because the port takes a beat only when all of the following hold:
+
+- the beat's block, if the beat is its last, can have its last beat written
+  and reach that management cycle within eight cycles of the beat,
+- the port then holds at most two tail buffer entries, counting every block
+  whose last beat it has taken and whose tail word has not yet been written
+  to the SRAM,
+- the head write buffer held at most three entries two cycles before the
+  beat, counting the loop update and the append that it could take in that
+  cycle.
+
+The second rule gives each port two of the four tail buffer entries, so an
+append always finds a free entry and always makes its tail read. The third
+gives an append to an empty queue the two free head buffer entries that it
+needs (section 6.5). The loop updates cannot raise the head buffer above
+that level between appends, because the head SRAM is written in phases 0
+and 3 (section 3.2), and each port has at most two blocks waiting to
+commit.
+
+The tail SRAM has one access per cycle. Each dequeue decision reads it, and
+each append reads it and later writes its tail word. With both dequeue ports
+deciding in every frame, two accesses per frame are left, so the two
+enqueue ports together append at most one block per frame, and a port holds
+``ready`` low while its entries wait to drain. The head SRAM is read by each
+decision and written by each loop update, so while both dequeue ports take
+a block with a successor in every frame it has no write left for an append
+to an empty queue, and the enqueue ports take almost no beat until one
+dequeue port pauses (2 to 14 beats per port in 1,000 cycles in simulation).
+
+With the dequeue ports idle, the rates of blocks of one length on both
+enqueue ports, measured in simulation over 1,000 cycles, are listed below in
+beats per cycle of each port.
+
+============ ========== ==========
+Block beats  North      South
+============ ========== ==========
+1            0.25       0.25
+2            0.50       0.50
+3            0.75       0.50
+4            1.00       0.67
+8            1.00       1.00
+============ ========== ==========
 
 A transfer starts only while the port can also take its replacement block,
 that is while the free list holds more than ``RESERVE`` blocks plus one for
@@ -404,13 +436,16 @@ and two ports that stream one queue alternate on it.
 6.5 Head and tail write buffers
 -------------------------------
 
-Each descriptor SRAM has a write buffer of four entries. Entries are written
-to the SRAM in order in its write cycles, and a read takes the youngest
-matching entry in place of the SRAM's word. Two entries are always kept free
-for loop updates, which cannot wait. The buffer is searched in the cycle in
-which the read is set up, against its entries and that cycle's new words,
-and the result is registered, so only the final select follows the SRAM
-output.
+Each descriptor SRAM has a write buffer, of eight entries for the head SRAM
+and four for the tail SRAM. Entries are written to the SRAM in order in its
+write cycles, and a read takes the youngest matching entry in place of the
+SRAM's word. An append to an empty queue commits only while two head buffer
+entries are free, one for itself and one for a loop update of the same
+cycle. Loop updates cannot wait, and they always find an entry, because the
+head SRAM is written in phases 0 and 3 whenever its buffer holds an entry.
+The buffer is searched in the cycle in which the read is set up, against
+its entries and that cycle's new words, and the result is registered, so
+only the final select follows the SRAM output.
 
 A read that is known from flip-flops (a waiting request, a held append or a
 buffered last beat) sets the SRAM address for its cycle. A last beat taken
@@ -423,12 +458,9 @@ whether or not the beat comes. A request taken at a dequeue port's pins
 enters at the last select of the address and the enable, and takes the
 cycle from a write.
 
-The north enqueue port reads the tail SRAM in phase 2 and commits in phase 3,
-the cycle of the south port's read. When one tail buffer entry is free and the
-north port read in phase 2 (a registered flag), the south port skips its read
-and is owed the next free entry, as after a skip at a full buffer. Without
-this the north port's commit took the entry that the south port's read had
-counted on in every frame, and the south port starved.
+The port of each tail buffer entry is kept beside the buffer, and each
+drain is reported to that port in the next cycle, which then counts one
+entry less (section 6.1).
 
 7 Overflow engine
 =================
