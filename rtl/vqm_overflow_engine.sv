@@ -16,6 +16,7 @@ module vqm_overflow_engine (
   input  logic         cfg_evict_enable,
   input  logic [10:0]  free_count,
   output logic [6:0]   segments_in_use,
+  output logic [10:0]  refill_held,
   output logic [15:0]  axi_error_count,
 
   // candidate offers
@@ -141,6 +142,7 @@ module vqm_overflow_engine (
   logic             evict_open;
   logic             copy_urgent;
   logic             refill_blocks_ready;
+  logic             refill_spare_ready;
   logic [21:0]      segment_base;
   logic [11:0]      lead_floor;
   logic [11:0]      lead_plus_one;
@@ -322,6 +324,7 @@ module vqm_overflow_engine (
 
   // segment table
   logic             due_valid;
+  logic             due_waiting;
   logic [5:0]       due_segment;
   logic             free_segment_valid;
   logic [5:0]       free_segment;
@@ -349,6 +352,7 @@ module vqm_overflow_engine (
       evict_open          <= 1'b0;
       copy_urgent         <= 1'b0;
       refill_blocks_ready <= 1'b0;
+      refill_spare_ready  <= 1'b0;
       lead_floor          <= 12'd1;
       lead_plus_one       <= 12'd2;
       lead_plus_two       <= 12'd3;
@@ -357,6 +361,7 @@ module vqm_overflow_engine (
       evict_open          <= cfg_evict_enable & (free_count < cfg_evict_threshold);
       copy_urgent         <= (free_count < cfg_evict_threshold);
       refill_blocks_ready <= (free_count >= 11'd16);
+      refill_spare_ready  <= ({1'b0, free_count} >= {1'b0, refill_held} + 12'd16);
       lead_floor          <= (cfg_refill_lead == 11'd0) ? 12'd1 : {1'b0, cfg_refill_lead};
       lead_plus_one       <= (cfg_refill_lead == 11'd0) ? 12'd2 : {1'b0, cfg_refill_lead} + 12'd1;
       lead_plus_two       <= (cfg_refill_lead == 11'd0) ? 12'd3 : {1'b0, cfg_refill_lead} + 12'd2;
@@ -429,10 +434,12 @@ module vqm_overflow_engine (
     .create_word        ({22'd0, create_countdown, evict_queue, succ_count, succ_block, pred_block}),
     .clear              (table_clear),
     .due_valid          (due_valid),
+    .due_waiting        (due_waiting),
     .due_segment        (due_segment),
     .free_valid         (free_segment_valid),
     .free_segment       (free_segment),
     .in_use             (segments_in_use),
+    .held_blocks        (refill_held),
     .word_request       (word_request),
     .word_valid         (word_valid),
     .word_data          (word_data)
@@ -755,7 +762,10 @@ module vqm_overflow_engine (
   // within the lead of P or has overtaken the walk, or a walked link word
   // does not belong to the queue. Meeting the tail rejects the queue and
   // marks its candidate skip. Work in flight then drains first.
-  assign refill_ready = due_valid & refill_blocks_ready;
+  //
+  // A refill whose head is at P takes the blocks held for it. Any other
+  // refill leaves the held blocks in place.
+  assign refill_ready = due_valid & (due_waiting ? refill_blocks_ready : refill_spare_ready);
 
   assign abandon_now = (state == STATE_COPY)
                      & (refill_ready

@@ -30,10 +30,12 @@ module vqm_segment_table (
 
   // refill choice, free number and count
   output logic         due_valid,
+  output logic         due_waiting,
   output logic [5:0]   due_segment,
   output logic         free_valid,
   output logic [5:0]   free_segment,
   output logic [6:0]   in_use,
+  output logic [10:0]  held_blocks,
 
   // segment word of the active segment
   input  logic         word_request,
@@ -214,6 +216,7 @@ module vqm_segment_table (
   logic        update_late;
   logic [5:0]  late_index;
   logic [10:0] late_countdown;
+  logic        late_changed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -226,6 +229,7 @@ module vqm_segment_table (
   always_ff @(posedge clk) begin
     late_index     <= write_index;
     late_countdown <= new_countdown;
+    late_changed   <= (old_countdown != 11'd1);
   end
 
   assign word_data = read_data;
@@ -263,6 +267,56 @@ module vqm_segment_table (
     end
   end
 
+  // ==========================================================================
+  // Blocks held for refills
+  // ==========================================================================
+
+  // A segment whose countdown c is at most 16 holds 17 - c blocks of the
+  // free list, one more for each dequeue of its queue, which frees a block.
+  // A request that waits at P then always finds the sixteen blocks of its
+  // refill. The hold ends when the refill reads the segment word. The word
+  // shows the countdown writes before its read, so a write-back of the
+  // refilled segment that lands from the word's return on is not counted.
+  function automatic logic [4:0] hold_of(input logic [10:0] countdown);
+    hold_of = (countdown <= 11'd16) ? 5'(11'd17 - countdown) : 5'd0;
+  endfunction
+
+  logic       word_seen;
+  logic       hold_step;
+  logic       release_valid;
+  logic [4:0] release_count;
+  logic [4:0] create_hold;
+
+  assign hold_step   = update_late
+                     & late_changed
+                     & (late_countdown <= 11'd16)
+                     & valid[late_index]
+                     & ~((late_index == segment) & (word_valid | word_seen));
+  assign create_hold = create ? hold_of(create_word[41:31]) : 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_seen     <= 1'b0;
+      release_valid <= 1'b0;
+      held_blocks   <= 11'd0;
+    end else begin
+      if (word_valid) begin
+        word_seen <= 1'b1;
+      end else if (clear) begin
+        word_seen <= 1'b0;
+      end
+      release_valid <= word_valid;
+      held_blocks   <= held_blocks
+                     + {6'd0, create_hold}
+                     + {10'd0, hold_step}
+                     - (release_valid ? {6'd0, release_count} : 11'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_count <= hold_of(read_data[41:31]);
+  end
+
   // Segments in use
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -296,6 +350,8 @@ module vqm_segment_table (
   logic [7:0]  upper_equal;
   logic [7:0]  lower_above;
   logic [63:0] due_ahead;
+  logic [63:0] due_at_head;
+  logic [63:0] choice;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -308,19 +364,24 @@ module vqm_segment_table (
     end
   end
 
-  assign due_ahead = due & above_last;
+  // Segments whose head is at P go first, since a request may wait there.
+  assign due_at_head = due & waiting;
+  assign choice      = (|due_at_head) ? due_at_head : due;
+  assign due_ahead   = choice & above_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       last_served <= 6'd63;
       due_valid   <= 1'b0;
+      due_waiting <= 1'b0;
       due_segment <= 6'd0;
     end else begin
       if (clear) begin
         last_served <= segment;
       end
       due_valid   <= |due & ~clear;
-      due_segment <= (|due_ahead) ? lowest_of_64(due_ahead) : lowest_of_64(due);
+      due_waiting <= |due_at_head & ~clear;
+      due_segment <= (|due_ahead) ? lowest_of_64(due_ahead) : lowest_of_64(choice);
     end
   end
 

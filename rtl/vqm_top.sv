@@ -170,6 +170,7 @@ module vqm_top #(
   logic [1:0][30:0] status_value;
   logic [10:0]      free_count;
   logic [6:0]       segments_in_use;
+  logic [10:0]      refill_held;
   logic [15:0]      axi_error_count;
 
   always_comb begin
@@ -246,6 +247,22 @@ module vqm_top #(
     end
   end
 
+  // Enqueue reserve
+  // The enqueue ports also leave the blocks that the overflow engine holds
+  // for refills near their P.
+  logic [10:0] enqueue_reserve;
+  logic [11:0] reserve_sum;
+
+  assign reserve_sum = {1'b0, cfg_reserve} + {1'b0, refill_held};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enqueue_reserve <= 11'd32;
+    end else begin
+      enqueue_reserve <= reserve_sum[11] ? 11'h7ff : reserve_sum[10:0];
+    end
+  end
+
   // ==========================================================================
   // Enqueue ports
   // ==========================================================================
@@ -304,7 +321,7 @@ module vqm_top #(
       .enq_last           (enq_last_pins[e]),
       .free_count         (free_count),
       .free_next          (free_next),
-      .reserve            (cfg_reserve),
+      .reserve            (enqueue_reserve),
       .other_waiting      (block_waiting[1-e]),
       .waiting            (block_waiting[e]),
       .pop_valid          (pop_valid[e]),
@@ -1095,6 +1112,7 @@ module vqm_top #(
     .cfg_evict_enable    (cfg_evict_enable),
     .free_count          (free_count),
     .segments_in_use     (segments_in_use),
+    .refill_held         (refill_held),
     .axi_error_count     (axi_error_count),
     .cand_valid          (bank_cand_valid),
     .cand_index          (bank_cand_index),
