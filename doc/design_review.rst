@@ -226,8 +226,11 @@ models by hand, each with what shows it and its state.
      - Several refills due together with fewer than sixteen free blocks, no
        queue to evict and both dequeue ports waiting at segments can
        deadlock. A model with two queues did not finish in five minutes.
-     - Worked by hand (the protocol model's README)
-     - Open.
+     - Worked by hand (the protocol model's README),
+       ``+test=engine +case=deadlock``
+     - Fixed: every segment within sixteen blocks of the head holds free
+       blocks for its refill, and a refill whose request waits goes first
+       (specification 7.4).
    * - O5
      - A short queue offered as a candidate was walked again for each of its
        blocks, up to ``WALK_DISTANCE`` plus 16 link reads each.

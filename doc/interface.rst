@@ -253,8 +253,8 @@ blocks of the copied part before it
 is unlinked
 AXI4 write error (``bresp`` 2 or 3)  The eviction is cancelled; the blocks stay on chip
 AXI4 read error (``rresp`` 2 or 3)   The burst is read again until it succeeds
-Free list below the reserve at a     The refill waits for free blocks
-refill
+Fewer than sixteen free blocks      A refill whose request waits at P starts at once on
+beyond those held at a refill        the blocks held for it; any other refill waits
 ==================================== ====================================================
 
 Every error response adds one to ``AXI_ERRORS``.
@@ -338,6 +338,10 @@ Address Name                 Access Reset   Bits
 ======= ==================== ====== ======= =============================================
 
 ``RESERVE`` values below 16 act as 16, because a refill needs sixteen blocks.
+The enqueue ports also leave the blocks that the engine holds for the
+refills of segments within sixteen blocks of the head, up to sixteen for
+each segment. At short walk distances each segment in use then costs
+seventeen blocks on chip, so fewer than 64 segments can be in use.
 ``REFILL_LEAD`` values of 0 act as 1 and 2,047 as 2,046, and
 ``WALK_DISTANCE`` values below the lead so taken plus one act as that sum.
 

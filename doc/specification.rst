@@ -564,11 +564,28 @@ bit when it falls to 1, so a lead lowered over the ring still makes every
 segment due. At countdown 1 the head is P, and a request for q waits until
 the refill has ended.
 
+A segment whose countdown c is at most sixteen holds 17 - c blocks of the
+free list, one more for each dequeue of its queue, so that the head's
+arrival at P finds the sixteen blocks of its refill. A segment created at
+such a countdown takes its hold from the sixteen blocks that its copy-out
+frees. The enqueue ports leave ``RESERVE`` plus the held blocks, and the
+hold ends when the refill reads the segment word. Each such segment thus
+costs seventeen blocks on chip, its queue's blocks up to P and its hold, so
+at short walk distances fewer than 64 segments can be in use.
+
 The engine serves the due segments one refill at a time, in rotating order
-of their numbers, once the free list holds at least sixteen blocks, and takes the
-sixteen blocks as it starts. While a due refill waits for free blocks, an
-eviction may run to free them. A refill may take blocks below ``RESERVE``,
-which the enqueue ports cannot. It reads the count beat and
+of their numbers. A segment whose head is at P goes first and starts at
+once on its held blocks. Any other due refill starts only while the free
+list holds sixteen blocks beyond those held, and takes them as it starts.
+While a due refill waits for free blocks, an eviction may run to free them.
+A refill may take blocks below ``RESERVE``, which the enqueue ports cannot.
+
+A request can wait at P only for its own refill, so no request waits for
+ever. Each dequeue port holds one request, the refill that it waits for
+starts on its held blocks, and a refill ends on AXI4 traffic alone. The
+blocks of a refill that starts are never taken from another segment's hold.
+
+A refill reads the count beat and
 then the sixteen blocks, with every read address issued as soon as the AXI4
 slave accepts it. Each block's beats are written into a new block Y1 to Y16
 in an engine slot sequence, and each Yi is allocated in its age table. The
@@ -607,7 +624,10 @@ of 256, since 4 x 256 = 1,024. At most three streamed queues can therefore
 fall due together at the full lead, and a fourth falls due only after their
 dequeues have freed its blocks. The sizing for five refills leaves room for
 a due segment of a queue that is not streamed, which holds fewer blocks, to
-be served ahead of them in the rotation.
+be served ahead of them in the rotation. It also covers enqueue sources
+that stream while the refills run. Each block's slot sequence can then wait
+up to 24 cycles for its port (section 3.3), which makes a refill up to about
+500 cycles, and four such refills also end within 2,000 cycles.
 
 A queue that is streamed while it is walked is not evicted, because the walk
 is no faster than the dequeue, so the relink check cancels it. Only cold
@@ -624,11 +644,10 @@ fell between the acceptance and the descriptor read. Reading the head, the
 tail and the valid bit in one cycle and stopping at the tail (section 7.2)
 removes it. The overtake guard of section 7.2
 and the cancel of an eviction by a due refill (section 7.1) come from
-working the same cases by hand. Both models pass with these rules. A
-deadlock remains possible, and is not modelled, when several refills are
-due, fewer than sixteen blocks are free, no queue can be evicted and both
-dequeue ports hold requests that wait for refills. The consumer must then
-request another queue.
+working the same cases by hand. Both models pass with these rules. They
+leave out the free list and the hold of section 7.4, which rules out a
+deadlock of both dequeue ports waiting at P for refills that wait for free
+blocks. The bench's deadlock run covers that case.
 
 8 Latency
 =========
