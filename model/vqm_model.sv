@@ -213,6 +213,7 @@ package vqm_model_pkg;
     int            copies_failed;
     int            copy_queue [$];
     int            copy_first_index [$];
+    bit            copied_first [int];
     int            block_reads;
     int            count_reads;
 
@@ -525,6 +526,17 @@ package vqm_model_pkg;
       return BLOCKS - HELD_BLOCKS - started + dequeued;
     endfunction
 
+    // Blocks that a segment at this countdown keeps from the enqueue ports,
+    // so that its refill finds sixteen free blocks when the head reaches P
+    function int refill_hold(int countdown);
+      return (countdown <= SEGMENT_BLOCKS) ? SEGMENT_BLOCKS + 1 - countdown : 0;
+    endfunction
+
+    // Free blocks below which the enqueue ports take no new block
+    function int enqueue_floor(int held);
+      return reserve() + held;
+    endfunction
+
     // ------------------------------------------------------------------------
     // AXI4 traffic of the overflow engine
     // ------------------------------------------------------------------------
@@ -629,6 +641,7 @@ package vqm_model_pkg;
 
       if (response == 0 && !found.block_error) begin
         found.readable = 1;
+        copied_first[found.serial[0]] = 1;
         copies_written++;
       end else begin
         copies_failed++;
