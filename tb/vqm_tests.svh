@@ -105,6 +105,32 @@
       fail($sformatf("%0d refills started in %0d cycles, expected %0d", order.size(), limit, count));
   endtask
 
+  // Waits until neither enqueue source nor a copy-out has moved for the
+  // given number of cycles. Refused is set when a source still has blocks to
+  // send, which must then be offered on a first beat that the port refuses.
+  task automatic wait_fill_settled(int quiet, int limit, output bit refused);
+    longint deadline = cycle + limit;
+    longint moved    = cycle;
+    longint seen     = -1;
+    longint mark;
+    while (cycle - moved < quiet && cycle < deadline) begin
+      @(posedge clk);
+      mark = u_enq_north.last_taken + u_enq_south.last_taken + longint'(u_axi.write_beats);
+      if (mark != seen) begin
+        seen  = mark;
+        moved = cycle;
+      end
+    end
+    refused = !enqueue_idle();
+    if (cycle - moved < quiet)
+      fail($sformatf("enqueue sources and copy-outs still moving after %0d cycles (north %0d, south %0d blocks left)",
+                     limit, u_enq_north.backlog(), u_enq_south.backlog()));
+    if (!u_enq_north.idle() && u_enq_north.first_beat_stall < quiet / 2)
+      fail("north enqueue source stopped inside a block, not at a refused first beat");
+    if (!u_enq_south.idle() && u_enq_south.first_beat_stall < quiet / 2)
+      fail("south enqueue source stopped inside a block, not at a refused first beat");
+  endtask
+
   task automatic check_axi_errors(int expected);
     int unsigned value;
     bit          answered;
@@ -935,60 +961,93 @@
     if (u_axi.errors_given != 6)
       fail($sformatf("%0d AXI errors given, expected 6", u_axi.errors_given));
 
-    // Every segment number in use at once: at the shortest walk a queue of
-    // twenty blocks is long enough, and keeps four blocks on chip
-    step("sixty-four segments in use");
+    // Sixty-four queues of twenty blocks at the shortest walk. Each segment
+    // leaves four blocks of its queue on chip and holds fifteen for its
+    // refill, so the fill must stop at the enqueue floor with queues left
+    // over, and the sources wait until blocks are dequeued.
+    step("fill held off at the reserve plus the blocks held for refills");
     ring_write(HOP_TOP, REFILL_LEAD, 1);
     ring_write(HOP_TOP, WALK_DISTANCE, 2);
     configure_axi(10, 30, 90, 5);
     model.strict_eviction = 1;
-    for (int batch = 0; batch < 2; batch++) begin
+    begin
       int copies = model.copies_written;
       int first  = model.copy_first_index.size();
-      for (int q = 0; q < 32; q++)
-        fill_queue(q % 2, 100 + 32 * batch + q, 20, 1, 2);
-      wait_enqueue_idle();
-      wait_copies(copies + 32, 60000);
+      int segments;
+      int held;
+      bit refused;
+      for (int q = 0; q < 64; q++)
+        fill_queue(q % 2, 100 + q, 20, 1, 2);
+      wait_fill_settled(2000, 150000, refused);
       for (int i = first; i < model.copy_first_index.size(); i++)
         if (model.copy_first_index[i] != 2)
           fail($sformatf("copy-out of queue %0d starts %0d blocks from the head, expected 2",
                          model.copy_queue[i], model.copy_first_index[i]));
+      segments = model.copies_written - copies;
+      held     = segments * model.refill_hold(model.walk());
+      step($sformatf("fill stopped with %0d segments in use, %0d blocks held for their refills, %0d blocks still to enqueue",
+                     segments, held, u_enq_north.backlog() + u_enq_south.backlog()));
+      if (!refused)
+        fail("every block of the sixty-four queues was taken, more than fits above the reserve and the blocks held for refills");
+      else if (model.free_at_rest() + segments * SEGMENT_BLOCKS != model.enqueue_floor(held))
+        fail($sformatf("fill stopped with %0d free blocks, expected RESERVE %0d plus %0d blocks held for %0d segments",
+                       model.free_at_rest() + segments * SEGMENT_BLOCKS, model.reserve(), held, segments));
+      model.strict_eviction = 0;
+      wait_segments(segments, 800);
+      check_status(segments, model.free_at_rest() + segments * SEGMENT_BLOCKS);
     end
-    model.strict_eviction = 0;
-    wait_segments(SEGMENTS, 800);
-    check_status(SEGMENTS, model.free_at_rest() + SEGMENTS * SEGMENT_BLOCKS);
 
-    // Segment 23 is refilled first, and four more fall due during its
-    // refill, highest first. Service rotates upwards from the last segment
-    // served and wraps to the lowest, across and within groups of eight.
+    // One refill starts first, and four more fall due during it, highest
+    // first. Service rotates upwards from the last segment served and wraps
+    // to the lowest, across and within groups of eight. The segments are
+    // taken from those in use.
     step("refills due together, in rotating order");
     begin
-      int segment_of [5] = '{23, 40, 31, 29, 5};
-      int expected [5]   = '{23, 29, 31, 40, 5};
+      int preferred [5]  = '{23, 40, 31, 29, 5};
+      int segment_of [5];
+      int expected [5];
+      int in_use [$];
       int queue_of [5];
       int order [$];
       int from = u_axi.count_read_address.size();
-      for (int i = 0; i < 5; i++) begin
-        queue_of[i] = model.area[segment_of[i]].queue;
-        if (queue_of[i] < 100 || queue_of[i] >= 164)
-          fail($sformatf("segment %0d holds queue %0d, not one of the sixty-four", segment_of[i], queue_of[i]));
-      end
-      dequeue(2, queue_of[0]);
-      wait_refills(from, 1, 4000, order);
-      for (int i = 1; i < 5; i++)
-        dequeue(3, queue_of[i]);
-      wait_refills(from, 5, 12000, order);
-      begin
-        string text = "";
-        foreach (order[i])
-          text = {text, $sformatf(" %0d", order[i])};
-        $display("refills served in the order%s", text);
-      end
-      for (int i = 0; i < order.size(); i++)
-        if (order[i] != expected[i]) begin
-          fail($sformatf("refill %0d served segment %0d, expected %0d", i, order[i], expected[i]));
-          break;
+      for (int s = 0; s < SEGMENTS; s++)
+        if (model.area[s].readable && model.area[s].queue >= 100 && model.area[s].queue < 164)
+          in_use.push_back(s);
+      if (in_use.size() < 8) begin
+        fail($sformatf("%0d segments in use, too few for the rotation check", in_use.size()));
+      end else begin
+        int count = in_use.size();
+        bit all_found = 1;
+        foreach (preferred[i])
+          if (!(preferred[i] inside {in_use}))
+            all_found = 0;
+        if (all_found)
+          segment_of = preferred;
+        else
+          segment_of = '{in_use[count / 2], in_use[count - 1], in_use[count / 2 + 2],
+                         in_use[count / 2 + 1], in_use[count / 4]};
+        expected = '{segment_of[0], segment_of[3], segment_of[2], segment_of[1], segment_of[4]};
+        for (int i = 0; i < 5; i++)
+          queue_of[i] = model.area[segment_of[i]].queue;
+        dequeue(2, queue_of[0]);
+        wait_refills(from, 1, 4000, order);
+        for (int i = 1; i < 5; i++)
+          dequeue(3, queue_of[i]);
+        wait_refills(from, 5, 12000, order);
+        begin
+          string text = "";
+          foreach (order[i])
+            text = {text, $sformatf(" %0d", order[i])};
+          $display("refills of segments%s served in the order%s",
+                   $sformatf(" %0d %0d %0d %0d %0d", segment_of[0], segment_of[1], segment_of[2],
+                             segment_of[3], segment_of[4]), text);
         end
+        for (int i = 0; i < order.size(); i++)
+          if (order[i] != expected[i]) begin
+            fail($sformatf("refill %0d served segment %0d, expected %0d", i, order[i], expected[i]));
+            break;
+          end
+      end
       wait_dequeue_idle();
     end
 
