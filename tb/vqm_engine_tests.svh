@@ -82,20 +82,58 @@
   endtask
 
   // ==========================================================================
-  // deadlock: every segment in use, then every queue dequeued in turn
+  // deadlock: the fill held off, then every queue dequeued in turn
   // ==========================================================================
+
+  // A request counts as waiting at P once its port has been quiet for this
+  // long, by which time every earlier response of its queue has been judged
+  localparam int AT_P_QUIET = 100;
+
+  bit at_p_watch = 0;
+  bit both_at_p  = 0;
+
+  // The next block of the queue is P when the block after it is the first
+  // block of a segment written to DRAM
+  function automatic bit waits_at_p(int queue, longint since);
+    if (cycle - since < AT_P_QUIET)
+      return 0;
+    for (int e = 0; e < 2; e++)
+      if (model.fifo[e][queue].size() >= 2 && model.copied_first.exists(model.fifo[e][queue][1]))
+        return 1;
+    return 0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (at_p_watch && !both_at_p &&
+        u_deq_north.outstanding.size() > 0 && u_deq_south.outstanding.size() > 0 &&
+        waits_at_p(u_deq_north.outstanding[0].queue, u_deq_north.last_activity) &&
+        waits_at_p(u_deq_south.outstanding[0].queue, u_deq_south.last_activity)) begin
+      both_at_p = 1;
+      step($sformatf("both ports wait at P: north on queue %0d, south on queue %0d",
+                     u_deq_north.outstanding[0].queue, u_deq_south.outstanding[0].queue));
+    end
+  end
 
   // With a lead of 1 each first dequeue of an evicted queue makes its refill
   // due, and each refill takes sixteen free blocks as it starts. Both ports
   // soon hold requests for blocks P, and every request must still be
-  // answered.
+  // answered. More blocks are enqueued than fit on chip, so the sources are
+  // held off until the consumer frees blocks, and their blocks are requested
+  // as they commit.
   task automatic engine_deadlock();
     localparam int FIRST  = 60;
     localparam int COUNT  = 74;
     localparam int LENGTH = 22;
+    localparam int QUIET  = 2000;
     localparam int STALL  = 4000;
     localparam int LIMIT  = 120000;
-    bit stalled;
+    bit     stalled = 0;
+    bit     refused;
+    int     segments;
+    int     requested = 0;
+    longint deadline;
+    longint moved;
+    longint seen;
 
     power_on();
     configure_axi(10, 30, 90, 5);
@@ -111,32 +149,65 @@
     u_deq_north.response_timeout = LIMIT;
     u_deq_south.response_timeout = LIMIT;
 
-    // Fill until every segment is in use
-    step($sformatf("%0d queues of %0d blocks filled", COUNT, LENGTH));
+    // Fill until eviction stops
+    step($sformatf("%0d queues of %0d blocks offered", COUNT, LENGTH));
     for (int q = 0; q < COUNT; q++)
       fill_queue(q % 2, FIRST + q, LENGTH, 1, 2);
-    wait_enqueue_idle(100000);
-    wait_copies(SEGMENTS, 100000);
-    wait_segments(SEGMENTS, 800);
-    if (model.live_blocks() != COUNT * LENGTH)
-      fail($sformatf("model holds %0d blocks, expected %0d", model.live_blocks(), COUNT * LENGTH));
+    wait_fill_settled(QUIET, 100000, refused);
+    segments = model.copies_written;
+    wait_segments(segments, 800);
+    check_status(segments, model.free_at_rest() + segments * SEGMENT_BLOCKS);
+    step($sformatf("eviction stopped with %0d segments in use, %0d blocks queued, %0d still to enqueue",
+                   segments, model.live_blocks(), u_enq_north.backlog() + u_enq_south.backlog()));
 
-    // One block from each queue in turn
+    // One block from each queue in turn, as long as a block is committed and
+    // not yet requested
     step("every queue dequeued one block at a time, in turn, on both ports");
-    for (int round = 0; round < LENGTH; round++)
+    at_p_watch = 1;
+    deadline   = cycle + LIMIT;
+    moved      = cycle;
+    seen       = -1;
+    while (requested < COUNT * LENGTH && !stalled && cycle < deadline) begin
+      bit any = 0;
       for (int q = 0; q < COUNT; q++)
-        dequeue(2 + q % 2, FIRST + q);
-    wait_progress(STALL, LIMIT, stalled);
+        if (asked[FIRST + q] < LENGTH && unclaimed(FIRST + q, cycle + 1) > 0) begin
+          dequeue(2 + q % 2, FIRST + q);
+          requested++;
+          any = 1;
+        end
+      if (any)
+        continue;
+      @(posedge clk);
+      if (progress_count() + u_enq_north.last_taken + u_enq_south.last_taken != seen) begin
+        seen  = progress_count() + u_enq_north.last_taken + u_enq_south.last_taken;
+        moved = cycle;
+      end else if (cycle - moved >= STALL) begin
+        fail($sformatf("nothing enqueued or dequeued and no AXI read beat for %0d cycles, with %0d of %0d blocks requested and %0d blocks still to enqueue",
+                       STALL, requested, COUNT * LENGTH, u_enq_north.backlog() + u_enq_south.backlog()));
+        stalled = 1;
+      end
+    end
+    if (!stalled && requested < COUNT * LENGTH)
+      fail($sformatf("%0d of %0d blocks requested after %0d cycles", requested, COUNT * LENGTH, LIMIT));
+    if (!stalled)
+      wait_progress(STALL, LIMIT, stalled);
+    at_p_watch = 0;
     if (stalled)
       return;
 
     model.flush();
+    if (!enqueue_idle())
+      fail($sformatf("enqueue sources still hold %0d blocks", u_enq_north.backlog() + u_enq_south.backlog()));
     for (int q = 0; q < COUNT; q++)
       if (model.waiting(FIRST + q) != 0)
         fail($sformatf("queue %0d still holds %0d blocks after %0d requests",
                        FIRST + q, model.waiting(FIRST + q), LENGTH));
+    if (model.dequeued != COUNT * LENGTH)
+      fail($sformatf("%0d blocks dequeued, expected %0d", model.dequeued, COUNT * LENGTH));
     if (model.empties != 0)
       fail($sformatf("%0d requests came back empty, expected none", model.empties));
+    if (!both_at_p)
+      fail("the two dequeue ports never waited at P together");
     step($sformatf("%0d refills read, %0d copy-outs written", model.count_reads, model.copies_written));
     wait_segments(0, 800);
     check_status(0, model.free_at_rest());
