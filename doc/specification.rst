@@ -316,8 +316,9 @@ Block beats  North      South
 ============ ========== ==========
 
 A transfer starts only while the port can also take its replacement block,
-that is while the free list holds more than ``RESERVE`` blocks plus one for
-the other port if it waits for a block. The last block above the reserve
+that is while the free list holds more than ``RESERVE`` blocks, plus the
+blocks held for refills (section 7.4) and one for the other port if it
+waits for a block. The last block above the reserve
 goes to one port per cycle, alternating by phase parity.
 
 Two enqueue ports appending to one queue are serialized by their management
