@@ -178,12 +178,8 @@ package vqm_model_pkg;
     int            next_serial;
     int            fifo [2][QUEUES][$];
 
-    // A block is committed within this many cycles of its last beat, or
-    // within the longer window while all four ports carry short blocks
+    // A block is committed within this many cycles of its last beat
     int            commit_window;
-    int            long_commit_window;
-    longint        short_from [$];
-    longint        short_to [$];
 
     // Counts since the last main reset
     int            started;
@@ -220,8 +216,7 @@ package vqm_model_pkg;
     function new(longint unsigned seed);
       rng             = new(seed);
       next_serial     = 1;
-      commit_window      = 8;
-      long_commit_window = 64;
+      commit_window   = 8;
       settle_cycles   = 40;
       strict_eviction = 0;
       copies_written  = 0;
@@ -307,32 +302,12 @@ package vqm_model_pkg;
       fifo[block.port][block.queue].push_back(block.serial);
     endfunction
 
-    // Cycles in which all four ports carry blocks of one to three beats
-    function void note_short(longint cycle);
-      if (short_to.size() > 0 && short_to[$] >= cycle - 1)
-        short_to[$] = cycle;
-      else begin
-        short_from.push_back(cycle);
-        short_to.push_back(cycle);
-      end
-    endfunction
-
-    function int window(vqm_block block);
-      for (int i = short_to.size() - 1; i >= 0; i--) begin
-        if (short_to[i] < block.t_last - 16)
-          break;
-        if (short_from[i] <= block.t_last + 16)
-          return long_commit_window;
-      end
-      return commit_window;
-    endfunction
-
     // Blocks of q that a decision in cycle c is sure to see
     function int committed_by(int queue, longint cycle);
       int total = 0;
       for (int p = 0; p < 2; p++)
         foreach (fifo[p][queue][i])
-          if (block_of[fifo[p][queue][i]].t_last + window(block_of[fifo[p][queue][i]]) < cycle)
+          if (block_of[fifo[p][queue][i]].t_last + commit_window < cycle)
             total++;
       return total;
     endfunction
@@ -399,7 +374,7 @@ package vqm_model_pkg;
         for (int p = 0; p < 2; p++)
           if (fifo[p][queue].size() > 0) begin
             block = block_of[fifo[p][queue][0]];
-            if (block.t_last + window(block) < response.low)
+            if (block.t_last + commit_window < response.low)
               fail($sformatf("%s: empty, but block %0d (last beat in cycle %0d) was committed",
                              where, block.serial, block.t_last));
           end
@@ -431,7 +406,7 @@ package vqm_model_pkg;
       other = 1 - block.port;
       if (fifo[other][block.queue].size() > 0) begin
         rival = block_of[fifo[other][block.queue][0]];
-        if (rival.t_last + window(rival) < block.t_last + 1)
+        if (rival.t_last + commit_window < block.t_last + 1)
           fail($sformatf("%s: block %0d (last beat %0d) overtook block %0d (last beat %0d) of the other enqueue port",
                          where, serial, block.t_last, rival.serial, rival.t_last));
       end

@@ -78,7 +78,6 @@ module vqm_deq_agent #(
   longint       window_end          = -1;
   longint       window_beats        = 0;
   longint       last_first_beat     = -1000;
-  int           last_count          = 8;
   int           response_timeout    = 3000;
 
   // Serials of the blocks returned, for the bench's block numbering
@@ -226,7 +225,6 @@ module vqm_deq_agent #(
     previous_issue_end  = first_beat - 5 + response.count - 1;
     previous_known      = 1;
     last_first_beat     = first_beat;
-    last_count          = response.count;
     beats_in            = 0;
   endfunction
 

@@ -45,7 +45,6 @@ module vqm_enq_agent #(
   longint   window_beats     = 0;
   int       first_beat_stall = 0;
   longint   last_taken       = -1000;
-  int       last_count       = 8;
 
   // Serials of blocks whose first and last beats were taken, for the bench's
   // block numbering
@@ -106,7 +105,6 @@ module vqm_enq_agent #(
       if (cycle >= window_start && cycle < window_end)
         window_beats++;
       last_taken = cycle;
-      last_count = current.count;
       beat++;
       if (beat == current.count) begin
         trace_line($sformatf("enq %0d: block %0d queue %0d, %0d beats, first beat in %0d, last in %0d",

@@ -227,9 +227,7 @@
     power_on();
     ring_write(HOP_TOP, CONTROL, 0);
 
-    // No exception for short blocks on both enqueue ports, and latency is
-    // left to the turn and latency tests
-    model.long_commit_window  = model.commit_window;
+    // Latency is left to the turn and latency tests
     u_deq_north.latency_bound = 4000;
     u_deq_south.latency_bound = 4000;
 

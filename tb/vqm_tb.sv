@@ -260,14 +260,6 @@ module vqm_tb;
   always @(posedge clk)
     model.settle(cycle);
 
-  // Blocks of one to three beats on all four ports at once may commit late
-  always @(posedge clk)
-    if (cycle - u_enq_north.last_taken <= 8 && u_enq_north.last_count <= 3 &&
-        cycle - u_enq_south.last_taken <= 8 && u_enq_south.last_count <= 3 &&
-        cycle - u_deq_north.last_first_beat <= 8 && u_deq_north.last_count <= 3 &&
-        cycle - u_deq_south.last_first_beat <= 8 && u_deq_south.last_count <= 3)
-      model.note_short(cycle);
-
   // ==========================================================================
   // Resets
   // ==========================================================================
