@@ -46,6 +46,29 @@ name  = "fakeregfile_64x64"
 model = ["model/macros/fakeregfile_64x64.v"]
 
 # ----------------------------------------------------------------------------
+# Further bench runs
+# ----------------------------------------------------------------------------
+# The port and engine cases beyond the design's twelve runs, as the top's
+# sign-off configuration gives them.
+[[extra_bench]]
+top       = "vqm_tb"
+files     = ["model/vqm_model.sv", "rtl/vqm_alignment.sv",
+             "rtl/vqm_axi_master.sv", "rtl/vqm_crossbar.sv",
+             "rtl/vqm_dequeue_port.sv", "rtl/vqm_desc_sram.sv",
+             "rtl/vqm_descriptor_store.sv", "rtl/vqm_engine_buffer.sv",
+             "rtl/vqm_enqueue_port.sv", "rtl/vqm_free_list.sv",
+             "rtl/vqm_free_list_rf.sv", "rtl/vqm_overflow_engine.sv",
+             "rtl/vqm_queue_manager.sv", "rtl/vqm_reset_sync.sv",
+             "rtl/vqm_reset_tree.sv", "rtl/vqm_segment_rf.sv",
+             "rtl/vqm_segment_table.sv", "rtl/vqm_top.sv",
+             "tb/vqm_axi_slave.sv", "tb/vqm_deq_agent.sv",
+             "tb/vqm_enq_agent.sv", "tb/vqm_ring_agent.sv", "tb/vqm_tb.sv"]
+inc       = ["tb"]
+plusargs  = ["+test=turn", "+test=commit", "+test=refill_slots",
+             "+test=engine +case=deadlock", "+test=engine +case=lead +axi_latency=200",
+             "+test=engine +case=ring_reset"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

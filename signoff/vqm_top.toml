@@ -55,6 +55,24 @@ name  = "fakeram7_256x32"
 model = ["model/macros/fakeram7_256x32.v"]
 
 # ----------------------------------------------------------------------------
+# Further bench runs
+# ----------------------------------------------------------------------------
+# The port and engine cases beyond the design's twelve runs: the turn of two
+# dequeue ports, commits within eight cycles, refill slot sequences under
+# streaming and paused sources, refills of waiting requests when free blocks
+# run short, the reset lead for streamed queues, and segment addresses after
+# a ring reset alone.
+[[extra_bench]]
+top       = "vqm_tb"
+files     = ["model/vqm_model.sv", "tb/vqm_axi_slave.sv", "tb/vqm_enq_agent.sv",
+             "tb/vqm_deq_agent.sv", "tb/vqm_ring_agent.sv", "tb/vqm_tb.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=turn", "+test=commit", "+test=refill_slots",
+             "+test=engine +case=deadlock", "+test=engine +case=lead +axi_latency=200",
+             "+test=engine +case=ring_reset"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
