@@ -115,14 +115,24 @@ module vqm_descriptor_store #(
   // ==========================================================================
 
   // Each entry's match is resolved at the read's own edge, against the
-  // queue that the entry holds after it, and registered. The youngest valid
-  // match is then picked from flip-flops while the SRAM is read, so only the
-  // final select follows the SRAM output. A read cycle never drains, so the
-  // entries that are valid after the edge are exactly those that the match
-  // saw. The matches load in every cycle: the word is used only in the cycle
-  // after a read.
+  // queue that the entry holds after it, and registered. A read cycle never
+  // drains, so the entries that are valid after the edge, and their order,
+  // are known before it from the buffer's own state and are registered too,
+  // as a valid bit and the set of younger entries for each entry. The
+  // youngest valid match is then one level of logic on flip-flops while the
+  // SRAM is read, so only the final select follows the SRAM output. A search
+  // by age from the oldest pointer took 16 levels from that pointer to the
+  // tiles' link requests with eight entries. The registers load in every
+  // cycle: the word is used only in the cycle after a read.
   logic [7:0]         after_queue [ENTRIES];
   logic [ENTRIES-1:0] match;
+  logic [COUNT-1:0]   used_after;
+  logic [INDEX-1:0]   age_after [ENTRIES];
+  logic [ENTRIES-1:0] valid_after;
+  logic [ENTRIES-1:0] younger_after [ENTRIES];
+  logic [ENTRIES-1:0] valid;
+  logic [ENTRIES-1:0] younger [ENTRIES];
+  logic [ENTRIES-1:0] hit;
   logic               buffer_hit;
   logic [WIDTH-1:0]   buffer_word;
 
@@ -144,13 +154,37 @@ module vqm_descriptor_store #(
     end
   end
 
+  // Entries valid after the edge, and their order
+  assign used_after = used + COUNT'(push_a_valid ? 1 : 0) + COUNT'(push_b_valid ? 1 : 0);
+
   always_comb begin
-    buffer_hit  = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      age_after[i]   = INDEX'(i) - oldest;
+      valid_after[i] = COUNT'(age_after[i]) < used_after;
+    end
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = 0; j < ENTRIES; j++) begin
+        younger_after[i][j] = valid_after[j] & (age_after[j] > age_after[i]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    valid <= valid_after;
+    for (int i = 0; i < ENTRIES; i++) begin
+      younger[i] <= younger_after[i];
+    end
+  end
+
+  // Youngest valid match
+  assign hit = match & valid;
+
+  always_comb begin
+    buffer_hit  = |hit;
     buffer_word = '0;
-    for (int age = 0; age < ENTRIES; age++) begin
-      if (COUNT'(age) < used && match[oldest + INDEX'(age)]) begin
-        buffer_hit  = 1'b1;
-        buffer_word = entry_word[oldest + INDEX'(age)];
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (hit[i] && (hit & younger[i]) == '0) begin
+        buffer_word = buffer_word | entry_word[i];
       end
     end
   end
