@@ -66,20 +66,23 @@ set_output_delay {*}$outside -min 0   [get_ports ring_synced]
 
 set main_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set main_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay  {*}$outside -max 5000 $main_scan_in
+# The top wires its scan ports straight to the tiles' chains, so the tile
+# leaves 1.5 ns of the shift budget to that wire, as for the ring lane.
+set_input_delay  {*}$outside -max 6500 $main_scan_in
 set_input_delay  {*}$outside -min 0    $main_scan_in
-set_output_delay {*}$outside -max 5000 $main_scan_out
+set_output_delay {*}$outside -max 6500 $main_scan_out
 set_output_delay {*}$outside -min 0    $main_scan_out
 
 # ----------------------------------------------------------------------------
 # ring_clk: ring, resets and scan
 # ----------------------------------------------------------------------------
-set ring_inputs  [get_ports {ring_rst rst_ring scan_in[7]}]
-set ring_outputs [get_ports {scan_out[7]}]
-set_input_delay  {*}$ring_outside -max 5000 $ring_inputs
-set_input_delay  {*}$ring_outside -min 0    $ring_inputs
-set_output_delay {*}$ring_outside -max 5000 $ring_outputs
-set_output_delay {*}$ring_outside -min 0    $ring_outputs
+set ring_resets [get_ports {ring_rst rst_ring}]
+set_input_delay  {*}$ring_outside -max 5000 $ring_resets
+set_input_delay  {*}$ring_outside -min 0    $ring_resets
+set_input_delay  {*}$ring_outside -max 6500 [get_ports {scan_in[7]}]
+set_input_delay  {*}$ring_outside -min 0    [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_outside -max 6500 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[7]}]
 
 # The top wires its ring ports to tile 0's ring_in_ and tile 3's ring_out_
 # with no register between, so the tile leaves 1.5 ns of its ring budget to

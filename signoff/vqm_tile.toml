@@ -129,10 +129,12 @@ input_ns  = [0.0, 5.0]
 name      = ["ring_synced"]
 output_ns = [0.0, 0.600]
 
-# Scan ports at half a period of their chain's clock: 1 ns for clk in func,
-# 10 ns for ring_clk and for both clocks in shift.
+# Scan ports in func carry nothing at speed. In shift the top wires its scan
+# ports straight to the tiles' chains, so the tile takes 6.5 ns outside and
+# leaves 1.5 ns of the 10 ns period to that wire.
 [[timing.port]]
 name      = ["scan_in[7]", "scan_out[7]"]
+modes     = ["func"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
@@ -145,8 +147,8 @@ output_ns = [0.0, 0.500]
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["shift"]
-input_ns  = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns  = [0.0, 6.5]
+output_ns = [0.0, 6.5]
 
 # ----------------------------------------------------------------------------
 # Crossings
