@@ -85,3 +85,8 @@ top_eco_eighth_fifth_round1,vqm_top,ECO fifth run round 1 (round 2's extraction;
 top_eco_eighth_fifth_round2,vqm_top,ECO fifth run round 2 after its repair (estimate on round 1's extraction),10.1,0,5.0,,0,,,top_eighth_pass.rst
 top_final_eighth_eco_fifth,vqm_top,finish after the ECO fifth run (extracted SS setup / FF hold),10.1,0,5.0,,0,,,top_eighth_pass.rst
 top_signoff_eighth_eco_fifth,vqm_top,signoff run on the ECO fifth run's GDS (setup SS / hold FF),9.3,0,5.2,,0,8410.95,,top_eighth_pass.rst
+tile_repair_sixth,vqm_tile,repair,-5.9,-12.7,10.0,,,,,tile_sixth_pass.rst
+tile_global_route_sixth,vqm_tile,global route after its repair,-12.6,-37.9,10.0,0,,,,tile_sixth_pass.rst
+tile_detail_route_sixth,vqm_tile,detailed route (iteration 6),,,,,0,,,tile_sixth_pass.rst
+tile_eco_sixth,vqm_tile,ECO round (own extraction),2.1,0.0,,,0,,,tile_sixth_pass.rst
+tile_signoff_sixth,vqm_tile,signoff run (setup SS / hold FF),3.2,,8.6,,0,,,tile_sixth_pass.rst

@@ -13,7 +13,7 @@ vqm_tile,exceptions,11
 vqm_tile,hold_slack_ns,0.008553
 vqm_tile,max_delays_ns,11
 vqm_tile,period_ns,1
-vqm_tile,power_mw,54.9209
+vqm_tile,power_mw,54.9077
 vqm_tile,setup_slack_ns,0.003238
 vqm_tile,synth_cells,17625
 vqm_tile,timed_endpoints,13394
