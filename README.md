@@ -18,6 +18,30 @@ one timing round on the top's RTL (merged at `e7f77b4`, each change with its
 reason in its commit) has shortened the port paths' logic. It leaves the
 tile's RTL as it was.
 
+A second round on the top's RTL (runs/rtl_port_engine_round.rst, up to
+`2a4a246`) mends six cases in which the ports or the overflow engine broke
+the interface with legal input: the turn of two dequeue ports on one queue,
+commits later than eight cycles after a block's last beat, a deadlock of
+both dequeue ports waiting at refills short of free blocks, refills held
+off by streaming or pausing enqueue sources, a reset lead too short for
+four streamed queues (`REFILL_LEAD` now resets to 256 and `WALK_DISTANCE`
+to 272), and segment reads at a moved `AXI_BASE` after a ring reset. Each
+mend's commit names the bench run that failed before it. The six runs
+stand in a further bench of both sign-off configurations, beside the
+design's twelve. The same round mends the tile's budgets for the return
+lane, the ring ends and the scan ports in shift, where the two levels'
+shares did not add up to one period (`make check-budget-pairs`), and the
+hand-off, which now holds the top's Liberty and the flat timing reports.
+
+The tile's sixth pass (runs/tile_sixth_pass.rst) carries the new budgets
+and gives SIGNOFF OPEN with 26 checks passing and only the mutants open,
+with the fifth pass's layout and figures. The top's tenth pass
+(runs/top_tenth_pass.rst) carries the new RTL, tile views whose input
+checks are taken at 80 ps of slew with that slew as each input's limit,
+and wide M7 straps of the tiles' own in the power grid, which bring the
+drop estimate at the tiles from 3.05% to under 1.8%. It has not yet been
+routed, so the top's figures below are still the eighth pass's.
+
 The tile has been taken to GDS five times (runs/tile_route.rst,
 runs/tile_second_pass.rst, runs/tile_eco.rst). The fifth pass is the fourth
 with a timing ECO round on the routed database. It gives SIGNOFF OPEN in a
@@ -134,10 +158,10 @@ the SRAMs' typical-only timing views are estimates.
 | Sustained throughput | at least 3.99 beats/cycle | 4.00 | `signoff run signoff/vqm_tile.toml` (bench) |
 | Read latency, worst case | at most 10 cycles | 9 | same |
 | Next-pointer round trip, banks 0 to 3 | 8 cycles, equal | 8, 8, 8, 8 | same |
-| Coverage, lines and branches | at least 90% | tile 100% and 100%, top 98.8% and 97.8% | `signoff run ... --only lock,design,bench,coverage,mutants` |
-| Mutants caught, tile | 85% (all), 70% (control) | 83.3% (25 of 30), control 85% | same, survivors argued in `signoff/pending` |
-| Mutants caught, top | 85% (all), 70% (control) | 93.3% (28 of 30), control 85% | same, RTL after the timing round |
-| Tile setup at SS, extracted (estimate) | 1.0 GHz, slack at least 0 | +3.2 ps | `signoff run signoff/vqm_tile.toml`, fifth pass (ECO) |
+| Coverage, lines and branches | at least 90% | tile 100% and 100%, top 98.9% and 97.8% | `signoff run ... --only lock,design,bench,coverage,mutants` |
+| Mutants caught, tile | 85% (all), 70% (control) | 83.3% (25 of 30), control 85% (sixth pass) | same, survivors argued in `signoff/pending` |
+| Mutants caught, top | 85% (all), 70% (control) | 86.7% (26 of 30), control 85% | same, RTL after the port and engine round (`b3007c9`) |
+| Tile setup at SS, extracted (estimate) | 1.0 GHz, slack at least 0 | +3.2 ps | `signoff run signoff/vqm_tile.toml`, sixth pass |
 | Tile hold at SS and FF, extracted (estimate) | slack at least 0 | +8.6 ps | same |
 | Tile slew, capacitance, DRC, LVS | as specified | pass | same |
 | Tile static IR drop | 1% (its share of 3%) | VDD 0.41%, VSS 0.39% | same |
@@ -176,7 +200,7 @@ cases that the benches and models found are listed in
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, with wrappers for every SRAM and synchronizer |
 | `model/` | Reference model used by the bench, macro simulation models, Murphi models |
-| `tb/` | Self-checking top-level testbench (twelve runs) |
+| `tb/` | Self-checking top-level testbench (twelve runs, and six further runs in the sign-off configurations) |
 | `tests/` | Unit benches of the tile, the top and the overflow engine, and test inputs |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make fragments |
