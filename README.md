@@ -175,7 +175,7 @@ the SRAMs' typical-only timing views are estimates.
 | Top setup and hold at SS and FF, extracted (estimate) | slack at least 0 | eighth pass after the ECO stage's fifth run: setup +9.3 ps, hold +5.2 ps, output setup pass, no pin over the slew limit, clock slew at TT pass; fourth run -12.4 ps (8 endpoints), hold -1.7 ps, 61.2 ps on 5 pins | `signoff run signoff/vqm_top.toml`, runs/top_eighth_pass.rst, sections 9 and 12 |
 | Top IR, DRC, LVS, gate-level simulation | as specified | eighth pass after the ECO stage's fifth run: DRC (297 of 1,484 windows), LVS and gate-level simulation pass; static IR with the tiles' power VDD 3.33%, VSS 3.21% against 2% (fourth run, without it, 1.77% and 1.66%); both levels VDD 3.734% and VSS 3.597% of 3% (`make check-ir-rails`) | same |
 | Flat timing, tile budgets, clock skew | met | eighth pass after the ECO stage's fifth run, routed: fail 3, 57 and 21 items (flat setup -54.6 ps, hold -7.2 ps; runs/top_eighth_pass.rst, section 12) | `make check-flat-timing check-tile-budgets check-clock-skew` |
-| Tile budgets of facing pins | one period less the setup uncertainty, plus 30 ps of wire | met by every pair with `ret_in_` at 400 ps and `ring_in_` and `ring_out_` at 6.5 ns; with 150 ps and 5 ns the return lane leaves 750 of 1,000 ps and the ring ends 9,970 of 10,000 ps | `make check-budget-pairs` (synthesized netlists) |
+| Tile budgets of facing pins | one period less the setup uncertainty, plus 30 ps of wire | met by every pair with `ret_in_` at 400 ps and `ring_in_` and `ring_out_` at 6.5 ns; with 150 ps and 5 ns the return lane leaves 750 of 1,000 ps and the ring ends 9,970 of 10,000 ps | `make check-budget-pairs` (synthesized netlists, functional mode; the scan ports' shift budgets were set by the same rule by hand) |
 | Scan shift, every chain | each chain's length and polarity | tile 8 of 8 (fourth routed tile), top 56 of 56 (eighth pass after the ECO stage's fifth run) | `make check-scan-shift-tile check-scan-shift-top` |
 | Control outputs after reset (four-state) | none unknown | tile 0 of 15 (fourth routed tile), top 0 of 18 (RTL and routed netlist, eighth pass after the ECO stage's fifth run) | `make check-four-state-tile check-four-state-top` |
 
