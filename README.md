@@ -201,7 +201,7 @@ cases that the benches and models found are listed in
 | `rtl/` | SystemVerilog RTL, one module per file, with wrappers for every SRAM and synchronizer |
 | `model/` | Reference model used by the bench, macro simulation models, Murphi models |
 | `tb/` | Self-checking top-level testbench (twelve runs, and six further runs in the sign-off configurations) |
-| `tests/` | Unit benches of the tile, the top and the overflow engine, and test inputs |
+| `tests/` | Unit benches of the tile, the top and the overflow engine, and test inputs. The top's unit bench, which no build or CI step runs, has not built since `8a83ab3`: it probes a tail store signal that the first timing round removed, its engine stand-in lacks the refill hold's port, and it holds the head buffer to four entries |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make fragments |
 | `signoff/` | Sign-off configuration of each level, with the locked limits |
