@@ -90,3 +90,7 @@ tile_global_route_sixth,vqm_tile,global route after its repair,-12.6,-37.9,10.0,
 tile_detail_route_sixth,vqm_tile,detailed route (iteration 6),,,,,0,,,tile_sixth_pass.rst
 tile_eco_sixth,vqm_tile,ECO round (own extraction),2.1,0.0,,,0,,,tile_sixth_pass.rst
 tile_signoff_sixth,vqm_tile,signoff run (setup SS / hold FF),3.2,,8.6,,0,,,tile_sixth_pass.rst
+top_place_tenth,vqm_top,placement (ideal clocks),0.4,0.0,,,,,,top_tenth_pass.rst
+top_repair_tenth_first,vqm_top,repair (first run; bypass path),-138.3,-3026.0,,,,,,top_tenth_pass.rst
+top_repair_tenth,vqm_top,repair,-14.1,-58.2,10.0,,,,,top_tenth_pass.rst
+top_global_route_tenth,vqm_top,global route (stopped with overflow),,,,1740,,,,top_tenth_pass.rst

@@ -91,3 +91,49 @@ old grid, the eighth pass's sign-off run read 3.33%, 9% more than this
 estimate gives for the old grid on the new placement (3.05%), so the
 top's 2% is not yet shown. A geometry probe of
 the new grid found no M7 shapes of the two nets closer than 0.448 um.
+
+4 Second run: global route with overflow
+========================================
+
+``make global-route-top THREADS=12`` at ``200484b``, from synthesis, in
+1 h 36 min. Detailed placement ended at WNS +0.4 ps. The repair stage
+after the clock tree ended at WNS -14.1 ps, TNS -58.2 ps on 50 endpoints
+(worst ``u_queue_manager.u_head.match[4]``, the dequeue request from the
+pins into the head store's match registers) and hold +10.0 ps, with every
+clock group within 9.9 ps of the ungated registers on the mean of SS and
+FF. The head store's bypass no longer appears among the worst paths.
+
+The global route stage's first routing did not converge. After its 100
+extra iterations it stopped with overflow (52 min 55 s)::
+
+    Layer   Resource   Demand   Usage   Max H / Max V / Total Overflow
+    M2        799893   369988   46.25%      4 /  0 / 496
+    M3       1031584   408536   39.60%      0 /  8 / 484
+    M4        816580   318480   39.00%      3 /  0 / 311
+    M5        783497   159777   20.39%      0 / 10 / 260
+    M6        531212   127079   23.92%      3 /  0 / 178
+    M7        519841    16238    3.12%      0 /  2 /  11
+    Total    4482607  1400098   31.23%     10 / 20 / 1740
+    [ERROR FLW-0008] global routing left overflow
+
+M7, where the tiles' new straps stand, is 3% used and holds 11 of the
+1,740. The congestion report's 1,431 regions lie at the north edge by the
+top region's corners (655 near x = 600 um, 91 near x = 440 um, 235 near
+x = 800 um) and in the channels between the tiles (59 near x = 200 um, 98
+near x = 800 um). The nets there are the alignment registers' lanes to
+tiles 1 and 2 (``g_align[1]`` and ``g_align[2]`` ``tile_req_wdata``) and
+the buffers placed beside them.
+
+Those buffers come from the tile inputs' new 80 ps slew limit. Cells that
+repair puts over a tile are moved to the north channel. This run moved
+1,036 there at detailed placement and 224 at repair. The placement of the
+same netlist family read without the limits moved 189, and the eighth
+pass's record gives 187. The limit is therefore the likely cause, and the
+inputs that face another tile across a 4 um channel, whose drivers are the
+neighbouring tile's output registers, cannot take a buffer where the
+channel has no room. This was not yet tested by a run without the limit
+on the current netlist.
+
+Next: keep the 80 ps checks in the views only for the inputs that the top
+region drives, or lift the limit where a tile pin faces another tile, and
+run the global route stage again; then the detailed route.
