@@ -127,7 +127,7 @@ the buffers placed beside them.
 Those buffers come from the tile inputs' new 80 ps slew limit. Cells that
 repair puts over a tile are moved to the north channel. This run moved
 1,036 there at detailed placement and 224 at repair. The placement of the
-same netlist family read without the limits moved 189, and the eighth
+same netlist family read without the limits moved 189, and the sixth
 pass's record gives 187. The limit is therefore the likely cause, and the
 inputs that face another tile across a 4 um channel, whose drivers are the
 neighbouring tile's output registers, cannot take a buffer where the
