@@ -39,8 +39,12 @@ with the fifth pass's layout and figures. The top's tenth pass
 (runs/top_tenth_pass.rst) carries the new RTL, tile views whose input
 checks are taken at 80 ps of slew with that slew as each input's limit,
 and wide M7 straps of the tiles' own in the power grid, which bring the
-drop estimate at the tiles from 3.05% to under 1.8%. It has not yet been
-routed, so the top's figures below are still the eighth pass's.
+drop estimate at the tiles from 3.05% to under 1.8%. Its repair stage ends
+at WNS -14.1 ps, but its global route ended with an overflow of 1,740 at
+the north edge and in the channels between the tiles, most likely from the
+buffers that the new slew limit put there (runs/top_tenth_pass.rst,
+section 4). It has not been routed, so the top's figures below are still
+the eighth pass's.
 
 The tile has been taken to GDS five times (runs/tile_route.rst,
 runs/tile_second_pass.rst, runs/tile_eco.rst). The fifth pass is the fourth
@@ -169,8 +173,8 @@ the SRAMs' typical-only timing views are estimates.
 | SLVT share | at most 25% | tile 0% (fourth pass), top 0.27% (157 of 57,175 cells, eighth pass after the ECO stage's fifth run) | `make check-slvt` |
 | Strip | 8:1, channels at most 10 um | 1,056.3 x 132.0 um, channels 4 to 6 um | `make floorplan-top` |
 | Top logic cells | at most 48,000 | 47,672 with buffers (synthesis of the seventh pass's RTL) | `make synth-top` |
-| Top setup at SS after repair (estimate) | slack at least 0 | ninth pass WNS -17.0 ps, TNS -0.06 ns, hold +7.2 ps (eighth -11.7 ps, -0.04 ns), estimated wires | `make repair-top`, runs/top_ninth_pass.rst |
-| Top global routing | no overflow | 0. Eighth pass: WNS -24.0 ps (TNS -0.15 ns), hold +10.0 ps at the stage's end; ninth pass -8.5 ps (TNS -0.05 ns), +10.0 ps | `make global-route-top`, runs/top_eighth_pass.rst, runs/top_ninth_pass.rst |
+| Top setup at SS after repair (estimate) | slack at least 0 | tenth pass WNS -14.1 ps, TNS -0.06 ns, hold +10.0 ps; ninth pass WNS -17.0 ps, TNS -0.06 ns, hold +7.2 ps (eighth -11.7 ps, -0.04 ns), estimated wires | `make repair-top`, runs/top_ninth_pass.rst, runs/top_tenth_pass.rst |
+| Top global routing | no overflow | tenth pass 1,740 after 100 extra iterations. Eighth pass: WNS -24.0 ps (TNS -0.15 ns), hold +10.0 ps at the stage's end; ninth pass -8.5 ps (TNS -0.05 ns), +10.0 ps | `make global-route-top`, runs/top_eighth_pass.rst, runs/top_ninth_pass.rst, runs/top_tenth_pass.rst |
 | Top detailed routing | no violation | eighth pass 0 after 33 iterations (3 h 30 min); sixth pass 0 after 20 (4 h 49 min); ninth pass stopped at 203 after 21 (4 h 07 min) | `make route-top THREADS=12`, runs/top_eighth_pass.rst, runs/top_ninth_pass.rst |
 | Top setup and hold at SS and FF, extracted (estimate) | slack at least 0 | eighth pass after the ECO stage's fifth run: setup +9.3 ps, hold +5.2 ps, output setup pass, no pin over the slew limit, clock slew at TT pass; fourth run -12.4 ps (8 endpoints), hold -1.7 ps, 61.2 ps on 5 pins | `signoff run signoff/vqm_top.toml`, runs/top_eighth_pass.rst, sections 9 and 12 |
 | Top IR, DRC, LVS, gate-level simulation | as specified | eighth pass after the ECO stage's fifth run: DRC (297 of 1,484 windows), LVS and gate-level simulation pass; static IR with the tiles' power VDD 3.33%, VSS 3.21% against 2% (fourth run, without it, 1.77% and 1.66%); both levels VDD 3.734% and VSS 3.597% of 3% (`make check-ir-rails`) | same |
