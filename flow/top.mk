@@ -50,7 +50,8 @@ define run_top_stage
 endef
 
 # Placement needs the tile's abstract, whose content does not change with the
-# tile's routing. The stages from the clock tree on need its timing models.
+# tile's routing. Global and detailed placement time the tile by its slow
+# model, and the stages from the clock tree on need all its timing models.
 $(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(call sources,$(TOP_TILE_VIEWS)/vqm_tile.lef $(TOP_SDC) flow/top/floorplan.tcl $(TOP_COMMON))
 	$(call run_top_stage,floorplan,)
 
@@ -63,10 +64,10 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_scan.odb $(call sources,flow/top/pdn.tcl)
 $(TOP_DIR)/4_pins.odb: $(TOP_DIR)/3_pdn.odb $(call sources,flow/top/pins.tcl)
 	$(call run_top_stage,pins,$<)
 
-$(TOP_DIR)/5_global.odb: $(TOP_DIR)/4_pins.odb $(call sources,$(TOP_SDC) flow/top/global_place.tcl)
+$(TOP_DIR)/5_global.odb: $(TOP_DIR)/4_pins.odb $(call sources,$(TOP_TILE_VIEWS)/vqm_tile_SS.lib $(TOP_SDC) flow/top/global_place.tcl)
 	$(call run_top_stage,global_place,$<)
 
-$(TOP_DIR)/6_place.odb: $(TOP_DIR)/5_global.odb $(call sources,$(TOP_SDC) flow/top/detail_place.tcl flow/scan/scan.tcl)
+$(TOP_DIR)/6_place.odb: $(TOP_DIR)/5_global.odb $(call sources,$(TOP_TILE_VIEWS)/vqm_tile_SS.lib $(TOP_SDC) flow/top/detail_place.tcl flow/scan/scan.tcl)
 	$(call run_top_stage,detail_place,$<)
 
 $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_place.odb $(TILE_VIEWS) $(call sources,flow/top/cts.tcl flow/top/closure.tcl flow/common/clock_tree.tcl flow/scan/scan.tcl)

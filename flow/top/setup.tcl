@@ -96,8 +96,22 @@ proc join_top_logic {} {
 # tiles, which legalization put north or south of a tile by their height. A
 # wire between two of them then crossed a tile, and after 20 of the global
 # router's extra iterations those were the only nets still over capacity.
-# Every cell over a tile goes to the north channel first, where the narrow
-# nets to the tiles run.
+# A cell over a tile therefore leaves it by the nearest of its west, east and
+# north edges: beside a side edge into the top region or a channel between
+# tiles, or else to the north channel, where the narrow nets to the tiles run.
+# The tenth pass sent every such cell north. The slew repair at the inner
+# tiles' facing pins, which stand at the top of the edges beside the region,
+# then put 1,036 buffers in the north channel by the region's corners, and the
+# global route stage ended with overflow there.
+proc over_tile {tiles x y} {
+    foreach tile $tiles {
+        if {$x >= [$tile xMin] && $x < [$tile xMax] && $y >= [$tile yMin] && $y < [$tile yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc join_top_region {} {
     set block  [ord::get_db_block]
     set group  [$block findGroup top_logic]
@@ -111,26 +125,37 @@ proc join_top_region {} {
         }
     }
 
+    set core   [$block getCoreArea]
+    set site   [[[lindex [$block getRows] 0] getSite] getWidth]
     set joined 0
-    set lifted 0
+    set moved  [dict create west 0 east 0 north 0]
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [$inst isBlock]} continue
         if {[$inst getPlacementStatus] ni {PLACED SUGGESTED}} continue
         lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
         foreach tile $tiles {
-            if {$x >= [$tile xMin] && $x < [$tile xMax] && $y >= [$tile yMin] && $y < [$tile yMax]} {
-                set y [expr {[$tile yMax] + 4 * $row}]
-                $inst setLocation $x $y
-                incr lifted
-                break
+            if {!($x >= [$tile xMin] && $x < [$tile xMax] && $y >= [$tile yMin] && $y < [$tile yMax])} continue
+            set ways [list [list north [expr {[$tile yMax] + 4 * $row - $y}] $x [expr {[$tile yMax] + 4 * $row}]]]
+            foreach {side to_x} [list west [expr {[$tile xMin] - $width - 2 * $site}] \
+                                      east [expr {[$tile xMax] + 2 * $site}]] {
+                if {$to_x < [$core xMin] || $to_x + $width > [$core xMax]} continue
+                if {[over_tile $tiles $to_x $y] || [over_tile $tiles [expr {$to_x + $width - 1}] $y]} continue
+                lappend ways [list $side [expr {abs($to_x - $x)}] $to_x $y]
             }
+            lassign [lindex [lsort -integer -index 1 $ways] 0] side distance x y
+            $inst setLocation $x $y
+            dict incr moved $side
+            break
         }
         if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
             $group addInst $inst
             incr joined
         }
     }
-    utl::info FLW 47 "$lifted new cells over the tiles moved to the north channel"
+    dict with moved {
+        utl::info FLW 47 "new cells over the tiles moved out: $west west, $east east, $north north"
+    }
     utl::info FLW 30 "$joined new cells joined the top region"
 }
 
