@@ -31,28 +31,19 @@ set outside      [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # ----------------------------------------------------------------------------
-# clk: own bank requests and responses
+# clk: own bank requests and responses, forward and return lanes
 # ----------------------------------------------------------------------------
-set requests  [get_ports {req_* lnk_req_* cand_cmd_*}]
-set responses [get_ports {rsp_* lnk_rsp_* cand_valid cand_index[*] cand_age[*]}]
+# While the tester shifts, a lane between two tiles, or between the top and a
+# tile, still carries the flops' changing outputs into the facing tile's
+# macros and gates. Each side takes half the 10 ns period, so that the pair's
+# budgets leave the whole period between them, as in func.
+set lanes_in  [get_ports {req_* lnk_req_* cand_cmd_* fwd_in_* ret_in_*}]
+set lanes_out [get_ports {rsp_* lnk_rsp_* cand_valid cand_index[*] cand_age[*] fwd_out_* ret_out_*}]
 
-set_input_delay  {*}$outside -max 600 $requests
-set_input_delay  {*}$outside -min 0   $requests
-set_output_delay {*}$outside -max 600 $responses
-set_output_delay {*}$outside -min 0   $responses
-
-# ----------------------------------------------------------------------------
-# clk: forward and return lanes
-# ----------------------------------------------------------------------------
-set_input_delay  {*}$outside -max 500 [get_ports fwd_in_*]
-set_input_delay  {*}$outside -min 0   [get_ports fwd_in_*]
-set_output_delay {*}$outside -max 400 [get_ports fwd_out_*]
-set_output_delay {*}$outside -min 0   [get_ports fwd_out_*]
-
-set_input_delay  {*}$outside -max 400 [get_ports ret_in_*]
-set_input_delay  {*}$outside -min 0   [get_ports ret_in_*]
-set_output_delay {*}$outside -max 800 [get_ports ret_out_*]
-set_output_delay {*}$outside -min 0   [get_ports ret_out_*]
+set_input_delay  {*}$outside -max 5000 $lanes_in
+set_input_delay  {*}$outside -min 0    $lanes_in
+set_output_delay {*}$outside -max 5000 $lanes_out
+set_output_delay {*}$outside -min 0    $lanes_out
 
 # ----------------------------------------------------------------------------
 # clk: resets, ring status and scan

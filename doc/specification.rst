@@ -942,6 +942,14 @@ its ring ports to tile 0 and tile 3 with no register between, so the
 tile's 6.5 ns covers the top's 5 ns and leaves 1.5 ns for the wire. The top uses the same
 figures as arrival and required times at the tile pins.
 
+In ``shift`` the period is 10 ns. The scan ports take 6.5 ns outside, as
+the ring pins do, since the top wires its scan ports straight to the tiles'
+chains. The lanes above still carry the flops' changing outputs into the
+facing tile's macros and gates, and each side of a lane takes 5 ns, half
+the period. The scan-in and scan-out pairs then leave 1.5 ns for the wire,
+and each lane pair leaves exactly the period. ``make check-budget-pairs``
+judges the pairs of both modes from the two levels' constraint files.
+
 12 Power
 ========
 

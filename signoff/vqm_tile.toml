@@ -89,27 +89,44 @@ load_ff   = 4.0
 
 [[timing.port]]
 name      = ["req_*", "lnk_req_*", "cand_cmd_*"]
+modes     = ["func"]
 input_ns  = [0.0, 0.600]
 
 [[timing.port]]
 name      = ["rsp_*", "lnk_rsp_*", "cand_*"]
+modes     = ["func"]
 output_ns = [0.0, 0.600]
 
 [[timing.port]]
 name      = ["fwd_in_*"]
+modes     = ["func"]
 input_ns  = [0.0, 0.500]
 
 [[timing.port]]
 name      = ["fwd_out_*"]
+modes     = ["func"]
 output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name      = ["ret_in_*"]
+modes     = ["func"]
 input_ns  = [0.0, 0.400]
 
 [[timing.port]]
 name      = ["ret_out_*"]
+modes     = ["func"]
 output_ns = [0.0, 0.800]
+
+# In shift each side of a lane takes half the 10 ns period.
+[[timing.port]]
+name      = ["req_*", "lnk_req_*", "cand_cmd_*", "fwd_in_*", "ret_in_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["rsp_*", "lnk_rsp_*", "cand_*", "fwd_out_*", "ret_out_*"]
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name      = ["ring_in_*", "ring_out_*"]

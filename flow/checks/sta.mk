@@ -132,23 +132,29 @@ check-clock-skew-bad: $(FLAT_BAD_DIR)/skew/session.tsv
 # ----------------------------------------------------------------------------
 # Facing pins across a channel, and the top's ports wired to tile pins, must
 # leave one period less the setup uncertainty between their budgets, plus the
-# wire. This needs only the synthesized netlists' ports, so it runs with no
-# layout, on the 30 ps of channel wire that the specification allows. The bad
-# input restores the return lane's 150 ps, on which the check must fail.
+# wire, in each mode. This needs only the synthesized netlists' ports, so it
+# runs with no layout, on the 30 ps of channel wire that the specification
+# allows. The bad inputs restore the return lane's 150 ps in func and the
+# scan ports' 5 ns in shift, on which the check must fail.
 PAIR_WIRE_PS := 30
 PAIR_SCRIPTS := scripts/flat_timing/budget_pairs.tcl scripts/flat_timing/boundary.tcl
 
-# run_budget_pairs: tile budget SDC files, pair that must fail
+# run_budget_pairs: mode, tile budget SDC files after the mode's own, pair
+# that must fail
 define run_budget_pairs
-	mkdir -p $(BUILD)/checks
-	PAIR_TILE_NETLIST=$(TILE_NETLIST) PAIR_TOP_NETLIST=$(TOP_NETLIST) PAIR_TILE_SDC="$(1)" \
-	PAIR_TOP_SDC=constraints/vqm_top.func.sdc PAIR_WIRE_PS=$(PAIR_WIRE_PS) PAIR_EXPECT_FAIL="$(2)" \
-	  tclsh scripts/flat_timing/budget_pairs.tcl
+PAIR_MODE=$(1) PAIR_TILE_NETLIST=$(TILE_NETLIST) PAIR_TOP_NETLIST=$(TOP_NETLIST) \
+  PAIR_TILE_SDC="constraints/vqm_tile.$(1).sdc $(2)" PAIR_TOP_SDC=constraints/vqm_top.$(1).sdc \
+  PAIR_WIRE_PS=$(PAIR_WIRE_PS) PAIR_EXPECT_FAIL="$(3)" tclsh scripts/flat_timing/budget_pairs.tcl
 endef
 
 check-budget-pairs: $(TILE_NETLIST) $(TOP_NETLIST) $(PAIR_SCRIPTS)
-	$(call run_budget_pairs,$(FLAT_BUDGET_SDC),) | tee $(BUILD)/checks/budget_pairs.txt
+	mkdir -p $(BUILD)/checks
+	{ $(call run_budget_pairs,func,,) && $(call run_budget_pairs,shift,,); } \
+	  | tee $(BUILD)/checks/budget_pairs.txt
 
-check-budget-pairs-bad: $(TILE_NETLIST) $(TOP_NETLIST) $(PAIR_SCRIPTS) tests/cases/budget_pairs_old.sdc
-	$(call run_budget_pairs,$(FLAT_BUDGET_SDC) tests/cases/budget_pairs_old.sdc,ret_in_) \
+check-budget-pairs-bad: $(TILE_NETLIST) $(TOP_NETLIST) $(PAIR_SCRIPTS) \
+                        tests/cases/budget_pairs_old.sdc tests/cases/budget_pairs_shift_old.sdc
+	mkdir -p $(BUILD)/checks
+	{ $(call run_budget_pairs,func,tests/cases/budget_pairs_old.sdc,ret_in_) && \
+	  $(call run_budget_pairs,shift,tests/cases/budget_pairs_shift_old.sdc,scan_); } \
 	  | tee $(BUILD)/checks/budget_pairs_bad.txt

@@ -61,7 +61,7 @@ dict for {port direction} $tile_ports {
 
 # The top wires its ring ends and the tiles' scan chains straight to tile
 # pins. Bit 8b+j of the top's scan ports is chain j of tile b. scan_en is held
-# by case analysis in this mode, so it has no pair.
+# by case analysis in both modes, so it has no pair.
 set tile_chains [llength [lsearch -all [dict keys $tile_ports] {scan_in\[*}]]
 dict for {port direction} $top_ports {
     if {[regexp {^ring_in_} $port]} {
@@ -126,7 +126,7 @@ foreach pair $pairs {
 # Report
 # ============================================================================
 
-puts "budget pairs, func, tile [join $::env(PAIR_TILE_SDC) { and }], wire [format %g $wire_ps] ps"
+puts "budget pairs, $::env(PAIR_MODE), tile [join $::env(PAIR_TILE_SDC) { and }], wire [format %g $wire_ps] ps"
 set failed {}
 foreach key [lsort [dict keys $groups]] {
     lassign $key kind driver_level driver_group load_level load_group
