@@ -65,6 +65,36 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == vqm_tile"] -fi
 # and the stage ended at -52.8 ps with 35 pins over the slew limit. A second
 # round on the rerouted wires repairs what the first one's legalization
 # undid.
+# The incremental route can also take an edge's usage below zero with no
+# non-default rule left: in a probe of the eleventh pass, round 2's
+# incremental route ended with M4 at 65,527 on one horizontal edge and a
+# total overflow of 1,376,055, where the first route had none. The usage is
+# a 16-bit count, so such a figure is an underflow, not congestion. Only
+# then are all nets routed again from scratch, and that route must end with
+# no overflow.
+proc end_incremental_route {round} {
+    global top_dir
+    utl::teeStringBegin
+    global_route -end_incremental -allow_congestion -verbose \
+        -congestion_report_file $top_dir/congestion_repair_$round.rpt
+    set text [utl::teeStringEnd]
+    if {![regexp {GRT-0115|finished with overflow} $text]} return
+    set underflow 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*M\d+\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+) /\s+(\d+) /} $line -> h v]
+            && max($h, $v) >= 60000} {
+            set underflow 1
+        }
+    }
+    if {!$underflow} {
+        write_db $top_dir/global_route_failed.odb
+        utl::error FLW 8 "global routing left overflow in repair round $round; see $top_dir/global_route_failed.odb"
+    }
+    utl::warn FLW 67 "repair round $round: the incremental route's usage went below zero; all nets are routed again"
+    global_route_checked $top_dir/global_route_failed.odb -verbose \
+        -congestion_iterations 100 -congestion_report_file $top_dir/congestion_repair_$round.rpt
+}
+
 proc repair_on_routed_wires {round} {
     global top_dir slew_margin cap_margin setup_margin hold_margin routed_repair_tns
     global_route -start_incremental
@@ -77,8 +107,7 @@ proc repair_on_routed_wires {round} {
     repair_timing -hold  -hold_margin  $hold_margin
     join_top_region
     detailed_placement
-    global_route_checked $top_dir/global_route_failed.odb -verbose \
-        -end_incremental -congestion_report_file $top_dir/congestion_repair_$round.rpt
+    end_incremental_route $round
     estimate_parasitics -global_routing
     utl::info FLW 49 "after routed repair round $round"
     report_worst_slack -max -digits 1
