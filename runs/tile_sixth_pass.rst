@@ -45,3 +45,19 @@ The scan ports' shift budgets then went from 5 ns to 6.5 ns outside
 (``200484b``). ``signoff run signoff/vqm_tile.toml --only slack,sdc,
 constrained,exceptions,corners,electrical`` on the same GDS passes all six.
 The whole run was not repeated after that change.
+
+3 Rebuild and the lanes' shift budgets
+======================================
+
+A new machine started with an empty build folder, and ``make gds-tile
+THREADS=6`` at ``ce24a86`` rebuilt the tile from synthesis in 50 min. The
+finish stage reported WNS 0.0 ps and hold +8.6 ps, and the detailed route
+ended with no violation.
+
+In shift the lanes then took 5 ns outside on each side (``ae03c98``,
+specification 11), where they had kept their functional budgets.
+``signoff run signoff/vqm_tile.toml -j 4 --record`` on the rebuilt GDS at
+``ae03c98``, in 21 min: SIGNOFF OPEN, 26 checks passing, mutants open
+(25 of 30, the same five survivors). Setup +3.2 ps, hold +8.6 ps, power
+54.908 mW and the wire length (285,240 um) are those of the first run, and
+the recorded figures in runs/signoff.csv did not change.
