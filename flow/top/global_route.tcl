@@ -65,20 +65,24 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == vqm_tile"] -fi
 # and the stage ended at -52.8 ps with 35 pins over the slew limit. A second
 # round on the rerouted wires repairs what the first one's legalization
 # undid.
-# The incremental route can also take an edge's usage below zero with no
-# non-default rule left: in a probe of the eleventh pass, round 2's
-# incremental route ended with M4 at 65,527 on one horizontal edge and a
-# total overflow of 1,376,055, where the first route had none. The usage is
-# a 16-bit count, so such a figure is an underflow, not congestion. Only
-# then are all nets routed again from scratch, and that route must end with
-# no overflow.
+# The incremental route runs no overflow iterations, and it can take an
+# edge's usage below zero with no non-default rule left. In a probe of the
+# eleventh pass, round 2's incremental route ended with one M4 edge at a
+# usage of 65,527 (a 16-bit count gone below zero) and a total overflow of
+# 1,376,055; in the eleventh pass itself it ended with a real overflow of 3
+# (M5 and M6), where the first route and round 1 had none. On any overflow
+# the round routes all nets again from scratch, with the first route's
+# overflow iterations, and that route must end with no overflow. The round
+# then returns 1, since its repair was made on other wires.
 proc end_incremental_route {round} {
     global top_dir
     utl::teeStringBegin
     global_route -end_incremental -allow_congestion -verbose \
         -congestion_report_file $top_dir/congestion_repair_$round.rpt
     set text [utl::teeStringEnd]
-    if {![regexp {GRT-0115|finished with overflow} $text]} return
+    if {![regexp {GRT-0115|finished with overflow} $text]} {
+        return 0
+    }
     set underflow 0
     foreach line [split $text "\n"] {
         if {[regexp {^\s*M\d+\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+) /\s+(\d+) /} $line -> h v]
@@ -86,13 +90,11 @@ proc end_incremental_route {round} {
             set underflow 1
         }
     }
-    if {!$underflow} {
-        write_db $top_dir/global_route_failed.odb
-        utl::error FLW 8 "global routing left overflow in repair round $round; see $top_dir/global_route_failed.odb"
-    }
-    utl::warn FLW 67 "repair round $round: the incremental route's usage went below zero; all nets are routed again"
+    set cause [expr {$underflow ? "a usage below zero" : "overflow"}]
+    utl::warn FLW 67 "repair round $round: the incremental route ended with $cause; all nets are routed again"
     global_route_checked $top_dir/global_route_failed.odb -verbose \
         -congestion_iterations 100 -congestion_report_file $top_dir/congestion_repair_$round.rpt
+    return 1
 }
 
 proc repair_on_routed_wires {round} {
@@ -107,16 +109,22 @@ proc repair_on_routed_wires {round} {
     repair_timing -hold  -hold_margin  $hold_margin
     join_top_region
     detailed_placement
-    end_incremental_route $round
+    set rerouted [end_incremental_route $round]
     estimate_parasitics -global_routing
     utl::info FLW 49 "after routed repair round $round"
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
     report_tns -digits 1
+    return $rerouted
 }
 
+# A round whose wires were all routed again is followed by one more, on
+# those wires. A third round that must route all nets again ends the stage
+# on that route.
 repair_on_routed_wires 1
-repair_on_routed_wires 2
+if {[repair_on_routed_wires 2]} {
+    repair_on_routed_wires 3
+}
 global_connect
 
 # ============================================================================
