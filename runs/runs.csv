@@ -94,3 +94,9 @@ top_place_tenth,vqm_top,placement (ideal clocks),0.4,0.0,,,,,,top_tenth_pass.rst
 top_repair_tenth_first,vqm_top,repair (first run; bypass path),-138.3,-3026.0,,,,,,top_tenth_pass.rst
 top_repair_tenth,vqm_top,repair,-14.1,-58.2,10.0,,,,,top_tenth_pass.rst
 top_global_route_tenth,vqm_top,global route (stopped with overflow),,,,1740,,,,top_tenth_pass.rst
+top_place_eleventh,vqm_top,detailed placement,-7.7,-59.7,,,,,,top_eleventh_pass.rst
+top_repair_eleventh,vqm_top,repair,-11.5,-57.9,8.3,,,,,top_eleventh_pass.rst
+top_global_route_eleventh_before_repair,vqm_top,global route before repair,-136.4,-10202.5,-32.1,0,,,,top_eleventh_pass.rst
+top_global_route_eleventh_round1,vqm_top,global route after routed repair round 1,-30.5,-962.4,-26.4,0,,,,top_eleventh_pass.rst
+top_global_route_eleventh_round2,vqm_top,global route after routed repair round 2 (all nets routed again),-68.1,-1298.8,6.8,0,,,,top_eleventh_pass.rst
+top_global_route_eleventh,vqm_top,global route after routed repair round 3 (all nets routed again),-60.1,-359.2,1.1,0,,,,top_eleventh_pass.rst

@@ -1,0 +1,127 @@
+.. ===========================================================================
+.. top_eleventh_pass.rst : eleventh pass of vqm_top, channel cells and repair routes
+.. ===========================================================================
+
+=================
+Top eleventh pass
+=================
+
+1 Flow
+======
+
+The eleventh pass runs the top from synthesis to the end of the global
+route stage on a new build folder, with the tile rebuilt by its sixth
+pass's flow (runs/tile_sixth_pass.rst, section 3) and its views made from
+that tile's final database and extraction. The RTL and the tile views'
+80 ps input slew limit are those of the tenth pass. Timing is at SS for
+setup and FF for hold against constraints/vqm_top.func.sdc, with
+placement parasitics up to the repair stage and global-route parasitics
+after it. Figures marked as probes come from development scripts that read
+a stage's database, or from a run of the flow in a separate build folder
+on early tile views; neither is the flow's result.
+
+Changes:
+
+- Cells over a tile (``ec3da43``). The flow moved every new cell that
+  repair placed over a tile to the north channel. The tenth pass's slew
+  repair at the inner tiles' facing pins, which stand at the top of the
+  edges beside the region, so put 1,036 buffers in the north channel by
+  the region's corners, and its global route ended with overflow 1,740
+  there (runs/top_tenth_pass.rst, section 4). A cell over a tile now
+  leaves it by the nearest of the tile's west, east and north edges.
+- The global and detailed placement stages read the tile's slow view and
+  now depend on its content (``ec3da43``).
+- Repair rounds' routes (``24eec2f``, ``6c90ce9``), section 4.
+
+2 Probe on early views
+======================
+
+``make global-route-top THREADS=8`` in a separate build folder, with views
+made from the tile's global route database and placement parasitics
+(``TILE_VIEW_SOURCE`` and ``TILE_VIEW_SPEF`` overridden), while the tile
+was being routed. Detailed placement moved 215 cells west, 170 east and
+539 north off the tiles. The cells in the north channel were read by a
+probe: the north ports' buffers above the region, the tiles' reset stages,
+the ring ports' buffers at the east edge and long-wire repeaters; no group
+of slew buffers by the region's corners. The global route stage's first
+route ended with no overflow after 11 extra iterations, with a demand of
+1.09 M against 1.40 M in the tenth pass::
+
+    M2 34.67%  M3 30.70%  M4 28.92%  M5 14.22%  M6 23.78%  M7 3.03%, overflow 0
+
+Repair round 1 ended at WNS -58.2 ps. Round 2's incremental route then
+ended with one horizontal M4 edge at a usage of 65,527 and a total
+overflow of 1,376,055. The usage is a 16-bit count, so the figure is an
+underflow in the router, not congestion; no net had a non-default rule
+left (probe). A probe routed all nets of the stage's failed database again
+from scratch at 4 threads: no overflow after 13 extra iterations, in
+580 s, at WNS -88.0 ps, TNS -0.97 ns and hold -5.0 ps.
+
+3 Run
+=====
+
+``make global-route-top THREADS=8`` at ``ae03c98``, from synthesis, with
+the tile's final views, started 04:27 UTC.
+
+====================== ================================================
+Stage                  Result (SS setup, FF hold)
+====================== ================================================
+Detailed placement     WNS -7.7 ps, TNS -59.7 ps; 273 cells moved west,
+                       222 east and 541 north off the tiles
+Repair                 WNS -11.5 ps, TNS -57.9 ps, hold +8.3 ps; three
+                       tile inputs over their 80 ps limit (175.7 ps at
+                       ``u_tile2/fwd_in_cand_cmd_valid``)
+Global route, first    no overflow; demand 1,103,556 (24.62%);
+route                  WNS -136.4 ps, TNS -10.2 ns, hold -32.1 ps
+                       before repair
+Repair round 1         WNS -30.5 ps, TNS -0.96 ns, hold -26.4 ps
+Repair round 2         incremental route of 2,466 nets ended with a
+                       real overflow of 3 (M5 2, M6 1); the stage stopped
+                       (first run)
+====================== ================================================
+
+The tiles' clock pins came at 523.8, 521.8, 464.3 and 461.4 ps on the
+first route's wires.
+
+The three tile inputs over the limit are each driven by a BUFx6f in the
+middle of the top region, 75 to 95 um from the pin (probe on the repair
+stage's database, ``report_net``).
+
+4 Repair rounds' routes
+=======================
+
+The incremental route that follows each repair round runs no overflow
+iterations, and in this router it can also take an edge's usage below
+zero (section 2). ``24eec2f`` and ``6c90ce9`` read each round's congestion
+table: on any overflow, underflowed or real, the round routes all nets
+again from scratch with the first route's overflow iterations, which must
+end with no overflow, and a second round that did so is followed by a
+third on the new wires.
+
+``make global-route-top THREADS=12`` at ``6c90ce9`` ran the stage again on
+the same repair database, in 43 min 38 s. Its first route and round 1
+repeated the first run's figures exactly::
+
+    round  incremental route         after the round (SS setup / FF hold)
+    1      26,589 nets, no overflow  WNS -30.5 ps  TNS -0.96 ns  hold -26.4 ps
+    2      2,466 nets, overflow 3    WNS -68.1 ps  TNS -1.30 ns  hold  +6.8 ps
+           -> all nets again: no overflow, 2 min 39 s
+    3      2,140 nets, overflow 4    WNS -60.1 ps  TNS -0.36 ns  hold  +1.1 ps
+           (M2 2, M4 2)
+           -> all nets again: no overflow, 2 min 04 s
+
+The stage ends with no overflow. Since the last route comes after the
+last repair, its wires were not repaired: the stage's report gives 13
+pins over their slew limit, ten of them tile inputs over 80 ps (the worst
+``u_tile2/fwd_in_cand_cmd_valid`` at 346.0 ps) and three cell inputs at
+341.5 ps against 320 ps. The worst path, -60.1 ps, runs from
+``u_queue_manager.append_q[0]`` to ``u_tile2/fwd_in_cand_cmd_valid``,
+whose last buffer (a BUFx6f) drives 38.3 fF with 114.8 ps of wire delay.
+Next come ``u_queue_manager.u_head.valid[2]`` to tile 1 (-32.5 ps) and
+tile 2 to ``u_engine.pick_index[1]`` (-27.2 ps). These are for the ECO
+stage's repair on the routed database.
+
+An incremental route of a round that overflows by a few edges would leave
+the round's repair in place. Whether the detailed router clears such
+edges, and whether a bound on the overflow that goes on to it is sound,
+has not been tried.

@@ -43,8 +43,26 @@ drop estimate at the tiles from 3.05% to under 1.8%. Its repair stage ends
 at WNS -14.1 ps, but its global route ended with an overflow of 1,740 at
 the north edge and in the channels between the tiles, most likely from the
 buffers that the new slew limit put there (runs/top_tenth_pass.rst,
-section 4). It has not been routed, so the top's figures below are still
-the eighth pass's.
+section 4).
+
+The top's eleventh pass (runs/top_eleventh_pass.rst) moves each cell that
+repair puts over a tile out by the tile's nearest edge, into the top
+region or a channel, where every such cell used to go to the north
+channel (`ec3da43`). Its global route stage's first route then ends with
+no overflow (demand 1.10 M against 1.40 M). The repair rounds'
+incremental routes ended with a few overflowed edges (3 and 4), and in a
+probe with an underflowed usage, so a round now routes all nets again
+when its incremental route overflows (`24eec2f`, `6c90ce9`). The stage
+ends with no overflow at WNS -60.1 ps, TNS -0.36 ns and hold +1.1 ps, but
+its last route comes after its last repair, which leaves 13 pins over
+their slew limit for the ECO stage. So the top's
+figures below are still the eighth pass's.
+
+The tile's lanes now take 5 ns outside on each side in shift, half the
+period, and `make check-budget-pairs` judges both modes (`ae03c98`). The
+tile's whole run on its rebuilt GDS with these budgets gives SIGNOFF OPEN
+with 26 checks passing and the mutants open, with unchanged figures
+(runs/tile_sixth_pass.rst, section 3).
 
 The tile has been taken to GDS five times (runs/tile_route.rst,
 runs/tile_second_pass.rst, runs/tile_eco.rst). The fifth pass is the fourth
@@ -173,19 +191,35 @@ the SRAMs' typical-only timing views are estimates.
 | SLVT share | at most 25% | tile 0% (fourth pass), top 0.27% (157 of 57,175 cells, eighth pass after the ECO stage's fifth run) | `make check-slvt` |
 | Strip | 8:1, channels at most 10 um | 1,056.3 x 132.0 um, channels 4 to 6 um | `make floorplan-top` |
 | Top logic cells | at most 48,000 | 47,672 with buffers (synthesis of the seventh pass's RTL) | `make synth-top` |
-| Top setup at SS after repair (estimate) | slack at least 0 | tenth pass WNS -14.1 ps, TNS -0.06 ns, hold +10.0 ps; ninth pass WNS -17.0 ps, TNS -0.06 ns, hold +7.2 ps (eighth -11.7 ps, -0.04 ns), estimated wires | `make repair-top`, runs/top_ninth_pass.rst, runs/top_tenth_pass.rst |
-| Top global routing | no overflow | tenth pass 1,740 after 100 extra iterations. Eighth pass: WNS -24.0 ps (TNS -0.15 ns), hold +10.0 ps at the stage's end; ninth pass -8.5 ps (TNS -0.05 ns), +10.0 ps | `make global-route-top`, runs/top_eighth_pass.rst, runs/top_ninth_pass.rst, runs/top_tenth_pass.rst |
+| Top setup at SS after repair (estimate) | slack at least 0 | eleventh pass WNS -11.5 ps, TNS -0.06 ns, hold +8.3 ps; tenth pass WNS -14.1 ps, TNS -0.06 ns, hold +10.0 ps; ninth pass WNS -17.0 ps, TNS -0.06 ns, hold +7.2 ps (eighth -11.7 ps, -0.04 ns), estimated wires | `make repair-top`, runs/top_ninth_pass.rst, runs/top_tenth_pass.rst, runs/top_eleventh_pass.rst |
+| Top global routing | no overflow | eleventh pass 0 at the stage's end, WNS -60.1 ps (TNS -0.36 ns), hold +1.1 ps, 13 pins over their slew limit after the last route; tenth pass 1,740 after 100 extra iterations. Eighth pass: WNS -24.0 ps (TNS -0.15 ns), hold +10.0 ps at the stage's end; ninth pass -8.5 ps (TNS -0.05 ns), +10.0 ps | `make global-route-top`, runs/top_eighth_pass.rst, runs/top_ninth_pass.rst, runs/top_tenth_pass.rst, runs/top_eleventh_pass.rst |
 | Top detailed routing | no violation | eighth pass 0 after 33 iterations (3 h 30 min); sixth pass 0 after 20 (4 h 49 min); ninth pass stopped at 203 after 21 (4 h 07 min) | `make route-top THREADS=12`, runs/top_eighth_pass.rst, runs/top_ninth_pass.rst |
 | Top setup and hold at SS and FF, extracted (estimate) | slack at least 0 | eighth pass after the ECO stage's fifth run: setup +9.3 ps, hold +5.2 ps, output setup pass, no pin over the slew limit, clock slew at TT pass; fourth run -12.4 ps (8 endpoints), hold -1.7 ps, 61.2 ps on 5 pins | `signoff run signoff/vqm_top.toml`, runs/top_eighth_pass.rst, sections 9 and 12 |
 | Top IR, DRC, LVS, gate-level simulation | as specified | eighth pass after the ECO stage's fifth run: DRC (297 of 1,484 windows), LVS and gate-level simulation pass; static IR with the tiles' power VDD 3.33%, VSS 3.21% against 2% (fourth run, without it, 1.77% and 1.66%); both levels VDD 3.734% and VSS 3.597% of 3% (`make check-ir-rails`) | same |
 | Flat timing, tile budgets, clock skew | met | eighth pass after the ECO stage's fifth run, routed: fail 3, 57 and 21 items (flat setup -54.6 ps, hold -7.2 ps; runs/top_eighth_pass.rst, section 12) | `make check-flat-timing check-tile-budgets check-clock-skew` |
-| Tile budgets of facing pins | one period less the setup uncertainty, plus 30 ps of wire | met by every pair with `ret_in_` at 400 ps and `ring_in_` and `ring_out_` at 6.5 ns; with 150 ps and 5 ns the return lane leaves 750 of 1,000 ps and the ring ends 9,970 of 10,000 ps | `make check-budget-pairs` (synthesized netlists, functional mode; the scan ports' shift budgets were set by the same rule by hand) |
+| Tile budgets of facing pins | one period less the setup uncertainty, plus 30 ps of wire | met by every pair with `ret_in_` at 400 ps and `ring_in_` and `ring_out_` at 6.5 ns; with 150 ps and 5 ns the return lane leaves 750 of 1,000 ps and the ring ends 9,970 of 10,000 ps | `make check-budget-pairs` (synthesized netlists, func and shift; in shift the lanes take 5 ns a side and the scan ports 6.5 ns, and with the scan ports at 5 ns the scan pairs leave 9,970 of 10,000 ps) |
 | Scan shift, every chain | each chain's length and polarity | tile 8 of 8 (fourth routed tile), top 56 of 56 (eighth pass after the ECO stage's fifth run) | `make check-scan-shift-tile check-scan-shift-top` |
 | Control outputs after reset (four-state) | none unknown | tile 0 of 15 (fourth routed tile), top 0 of 18 (RTL and routed netlist, eighth pass after the ECO stage's fifth run) | `make check-four-state-tile check-four-state-top` |
 
 Open items stand in `signoff/pending`, each with its figure, and the later
 cases that the benches and models found are listed in
 `doc/design_review.rst`.
+
+Weaknesses of the flow and of the project's own checks, found by reading
+them and not yet mended:
+
+- The tile's detailed route stage and the ECO routine that the tile uses
+  (flow/common/eco.tcl) take a missing router report as a clean route. The
+  router writes an empty report when routing is clean (seen on the
+  rebuilt tile), and the top's detailed route and ECO stages already stop
+  when the report is missing.
+- When a repair round's incremental route overflows, the top's global
+  route stage routes all nets again after that round's repair, so the
+  stage can end on wires that no repair has seen (13 pins over their slew
+  limit in the eleventh pass, runs/top_eleventh_pass.rst, section 4).
+- The tile views' 80 ps input limit is held by repair on estimated wires;
+  the eleventh pass's global route stage ended with ten tile inputs over
+  it, which the top's view then times as if they met it.
 
 ## Documents
 
