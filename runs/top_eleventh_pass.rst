@@ -125,3 +125,78 @@ An incremental route of a round that overflows by a few edges would leave
 the round's repair in place. Whether the detailed router clears such
 edges, and whether a bound on the overflow that goes on to it is sound,
 has not been tried.
+
+5 Detailed routing, stopped
+===========================
+
+``make route-top THREADS=12`` at ``6c90ce9``, on the global route stage's
+database of section 4, started 06:16 UTC. Violations after each
+iteration, with each iteration's elapsed and CPU time::
+
+    iteration   0       1      2      3      4      5      6
+    violations  29,056  8,785  7,869  3,290  2,388  2,033  1,868
+    elapsed     12:14   10:57  6:44   9:01   6:47   7:06   6:54
+    CPU         1:49:06 1:54:50 1:03:30 40:08 15:14  12:53  11:21
+
+The eighth pass had 577 after iteration 6. From iteration 4 on the router
+used about two of its twelve threads. The markers that it wrote after
+iteration 4 (2,388) were counted in 20 um squares: 1,706 lie in the square
+from x = 480 to 500 um and y = 40 to 60 um, beside the east edge of the
+head SRAM (``u_queue_manager.u_head.u_sram``, mirrored, its pins on that
+edge at x = 485.0 um), 268 in the square above it, 145 at tile 1's east
+edge (x = 440 to 460 um) and 102 beside the tail SRAM's pins. By type:
+Lef58EolKeepOut 1,098, Short 603, Lef58SpacingEndOfLine 244, Metal
+Spacing 220, Lef58CutSpacingTable 192; by layer M2 768, M4 615, M3 596. A
+probe of the global route database counted 1,669 cells in the head SRAM's
+square, 194 um2 of its 400 um2.
+
+The route was stopped in iteration 7 (1,757 violations at 90% of it), at
+1 h 08 min, as not converging at a rate that would end in the session.
+
+6 Keep-outs beside the descriptor SRAMs' pins
+=============================================
+
+The floorplan now puts a soft placement blockage 4 um wide along the pin
+edge of the head SRAM (east edge, mirrored) and of the tail SRAM (west
+edge). The stages were run again from the floorplan with
+``make global-route-top THREADS=14``. Cells counted by a probe, with their
+area, against the global route database of section 4 (1,669 cells,
+194 um2 in the head SRAM's square)::
+
+                                      global placement    detailed placement
+    head SRAM strip (4 x 42 um)       188 cells,   9.7 um2   828 cells, 108.6 um2
+    tail SRAM strip (4 x 42 um)       209 cells,   6.9 um2   681 cells,  70.9 um2
+    square x 480-500, y 40-60 um      1,137, 145.4 um2      1,249, 160.8 um2
+    square x 480-500, y 60-80 um      1,128, 138.3 um2      1,326, 169.0 um2
+
+Global placement keeps out of the strips; the repair and legalization of
+the detailed placement stage fill them to 65% and 42%. Detailed placement
+ended at WNS -0.8 ps, TNS -1.3 ps. A hard blockage instead stopped the
+detailed placement stage's checks (DPL-0033, 1,553 cells, among them the
+SRAMs' tie cells and the rows' end caps, which tapcell and legalization
+placed inside it), so it was not kept.
+
+The run from the floorplan took 34 min 39 s for the global route stage
+(from 07:47 UTC, with the keep-outs' floorplan):
+
+====================== ================================================
+Stage                  Result (SS setup, FF hold)
+====================== ================================================
+Detailed placement     WNS -0.8 ps, TNS -1.3 ps, hold +22.7 ps
+Repair                 WNS -10.3 ps, TNS -35.4 ps, hold +7.0 ps
+Global route, first    no overflow; demand 1,096,179 (24.45%);
+route                  WNS -124.8 ps, TNS -4.80 ns, hold -4.6 ps
+                       before repair
+Repair round 1         incremental route with no overflow; WNS -57.4 ps,
+                       TNS -1.21 ns, hold -1.4 ps
+Repair round 2         incremental route with no overflow; WNS -47.6 ps,
+                       TNS -0.47 ns, hold +10.0 ps
+====================== ================================================
+
+The stage ends with no overflow, and since neither round fell back to a
+full route, its last repair saw its last wires. Four tile inputs stay over
+80 ps (``u_tile1/fwd_in_req_addr[6]`` at 142.1 ps). The worst paths run
+from ``s_deq_req_queue`` into the head and tail stores' match registers
+(-47.6 to -35.7 ps), the same family that the eighth pass's ECO stage
+closed. In the global route database the head SRAM's square holds
+1,274 cells and 165.7 um2 (194 um2 before), and its strip 112.9 um2.

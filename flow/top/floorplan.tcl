@@ -191,6 +191,39 @@ set segment_rf [one_instance fakeregfile_64x64 *]
 place_in_region $segment_rf $west_small $edge_gap MY
 
 # ============================================================================
+# Pin-side keep-outs of the descriptor SRAMs
+# ============================================================================
+
+# The head and tail stores' logic gathers at their SRAMs' pin edges. In the
+# eleventh pass, 1,669 cells stood in the 20 um square beside the head
+# SRAM's pins (48% of its area in cells), and 1,706 of the detailed
+# router's 2,388 violations after its fourth iteration lay in that square,
+# against 102 at the tail SRAM. A soft blockage 4 um wide along each pin
+# edge keeps global placement out, so that the wires to the pins have
+# room. Repair and legalization may still place cells there: they filled
+# 65% of the head SRAM's strip (108.6 of 168 um2), and the 20 um square
+# beside its pins held 160.8 um2 of cells after detailed placement. A hard
+# blockage stopped detailed placement's checks (DPL-0033) on 1,553 cells,
+# ties and the rows' end caps inside it, which tapcell and legalization
+# placed there.
+set pin_keep_out 4.0
+set keep_outs 0
+foreach {name side} [list $head_sram east $tail_sram west] {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    if {$side eq "east"} {
+        set x0 [$box xMax]
+        set x1 [expr {$x0 + [ord::microns_to_dbu $pin_keep_out]}]
+    } else {
+        set x1 [$box xMin]
+        set x0 [expr {$x1 - [ord::microns_to_dbu $pin_keep_out]}]
+    }
+    set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 [$box yMin] $x1 [$box yMax]]
+    $blockage setSoft
+    incr keep_outs
+}
+utl::info FLW 68 "$keep_outs soft keep-outs of $pin_keep_out um beside the descriptor SRAMs' pins"
+
+# ============================================================================
 # Rows, keep-outs and taps
 # ============================================================================
 
