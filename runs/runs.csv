@@ -100,3 +100,7 @@ top_global_route_eleventh_before_repair,vqm_top,global route before repair,-136.
 top_global_route_eleventh_round1,vqm_top,global route after routed repair round 1,-30.5,-962.4,-26.4,0,,,,top_eleventh_pass.rst
 top_global_route_eleventh_round2,vqm_top,global route after routed repair round 2 (all nets routed again),-68.1,-1298.8,6.8,0,,,,top_eleventh_pass.rst
 top_global_route_eleventh,vqm_top,global route after routed repair round 3 (all nets routed again),-60.1,-359.2,1.1,0,,,,top_eleventh_pass.rst
+top_detail_route_eleventh,vqm_top,detailed route (stopped during iteration 7; before the SRAM keep-outs),,,,,1868,,,top_eleventh_pass.rst
+top_place_eleventh_keepout,vqm_top,detailed placement with the SRAM keep-outs,-0.8,-1.3,22.7,,,,,top_eleventh_pass.rst
+top_repair_eleventh_keepout,vqm_top,repair with the SRAM keep-outs,-10.3,-35.4,7.0,,,,,top_eleventh_pass.rst
+top_global_route_eleventh_keepout,vqm_top,global route after routed repair round 2 with the SRAM keep-outs,-47.6,-469.8,10.0,0,,,,top_eleventh_pass.rst

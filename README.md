@@ -49,14 +49,17 @@ The top's eleventh pass (runs/top_eleventh_pass.rst) moves each cell that
 repair puts over a tile out by the tile's nearest edge, into the top
 region or a channel, where every such cell used to go to the north
 channel (`ec3da43`). Its global route stage's first route then ends with
-no overflow (demand 1.10 M against 1.40 M). The repair rounds'
-incremental routes ended with a few overflowed edges (3 and 4), and in a
-probe with an underflowed usage, so a round now routes all nets again
-when its incremental route overflows (`24eec2f`, `6c90ce9`). The stage
-ends with no overflow at WNS -60.1 ps, TNS -0.36 ns and hold +1.1 ps, but
-its last route comes after its last repair, which leaves 13 pins over
-their slew limit for the ECO stage. So the top's
-figures below are still the eighth pass's.
+no overflow (demand 1.10 M against 1.40 M). A repair round whose
+incremental route overflows (by 3 and 4 edges in one run, and with an
+underflowed usage in a probe) now routes all nets again (`24eec2f`,
+`6c90ce9`). Its first detailed routing converged slowly (1,868 violations
+after iteration 6, against 577 in the eighth pass), with 1,706 of 2,388
+markers beside the head SRAM's pins, and was stopped. Soft keep-outs
+4 um wide now line the two descriptor SRAMs' pin edges (`82d11d3`), and
+the global route stage ends with no overflow at WNS -47.6 ps, TNS
+-0.47 ns and hold +10.0 ps, with four tile inputs over their 80 ps limit.
+The top has not been routed again, so its figures below are still the
+eighth pass's.
 
 The tile's lanes now take 5 ns outside on each side in shift, half the
 period, and `make check-budget-pairs` judges both modes (`ae03c98`). The
@@ -191,9 +194,9 @@ the SRAMs' typical-only timing views are estimates.
 | SLVT share | at most 25% | tile 0% (fourth pass), top 0.27% (157 of 57,175 cells, eighth pass after the ECO stage's fifth run) | `make check-slvt` |
 | Strip | 8:1, channels at most 10 um | 1,056.3 x 132.0 um, channels 4 to 6 um | `make floorplan-top` |
 | Top logic cells | at most 48,000 | 47,672 with buffers (synthesis of the seventh pass's RTL) | `make synth-top` |
-| Top setup at SS after repair (estimate) | slack at least 0 | eleventh pass WNS -11.5 ps, TNS -0.06 ns, hold +8.3 ps; tenth pass WNS -14.1 ps, TNS -0.06 ns, hold +10.0 ps; ninth pass WNS -17.0 ps, TNS -0.06 ns, hold +7.2 ps (eighth -11.7 ps, -0.04 ns), estimated wires | `make repair-top`, runs/top_ninth_pass.rst, runs/top_tenth_pass.rst, runs/top_eleventh_pass.rst |
-| Top global routing | no overflow | eleventh pass 0 at the stage's end, WNS -60.1 ps (TNS -0.36 ns), hold +1.1 ps, 13 pins over their slew limit after the last route; tenth pass 1,740 after 100 extra iterations. Eighth pass: WNS -24.0 ps (TNS -0.15 ns), hold +10.0 ps at the stage's end; ninth pass -8.5 ps (TNS -0.05 ns), +10.0 ps | `make global-route-top`, runs/top_eighth_pass.rst, runs/top_ninth_pass.rst, runs/top_tenth_pass.rst, runs/top_eleventh_pass.rst |
-| Top detailed routing | no violation | eighth pass 0 after 33 iterations (3 h 30 min); sixth pass 0 after 20 (4 h 49 min); ninth pass stopped at 203 after 21 (4 h 07 min) | `make route-top THREADS=12`, runs/top_eighth_pass.rst, runs/top_ninth_pass.rst |
+| Top setup at SS after repair (estimate) | slack at least 0 | eleventh pass WNS -10.3 ps, TNS -0.04 ns, hold +7.0 ps (without the SRAM keep-outs -11.5 ps); tenth pass WNS -14.1 ps, TNS -0.06 ns, hold +10.0 ps; ninth pass WNS -17.0 ps, TNS -0.06 ns, hold +7.2 ps (eighth -11.7 ps, -0.04 ns), estimated wires | `make repair-top`, runs/top_ninth_pass.rst, runs/top_tenth_pass.rst, runs/top_eleventh_pass.rst |
+| Top global routing | no overflow | eleventh pass with the SRAM keep-outs 0 at the stage's end, WNS -47.6 ps (TNS -0.47 ns), hold +10.0 ps, four tile inputs over 80 ps (without them -60.1 ps, 13 pins over their limits after a fallback route); tenth pass 1,740 after 100 extra iterations. Eighth pass: WNS -24.0 ps (TNS -0.15 ns), hold +10.0 ps at the stage's end; ninth pass -8.5 ps (TNS -0.05 ns), +10.0 ps | `make global-route-top`, runs/top_eighth_pass.rst, runs/top_ninth_pass.rst, runs/top_tenth_pass.rst, runs/top_eleventh_pass.rst |
+| Top detailed routing | no violation | eleventh pass (without the SRAM keep-outs) stopped at 1,868 after iteration 6, 1 h 08 min; eighth pass 0 after 33 iterations (3 h 30 min); sixth pass 0 after 20 (4 h 49 min); ninth pass stopped at 203 after 21 (4 h 07 min) | `make route-top THREADS=12`, runs/top_eighth_pass.rst, runs/top_ninth_pass.rst |
 | Top setup and hold at SS and FF, extracted (estimate) | slack at least 0 | eighth pass after the ECO stage's fifth run: setup +9.3 ps, hold +5.2 ps, output setup pass, no pin over the slew limit, clock slew at TT pass; fourth run -12.4 ps (8 endpoints), hold -1.7 ps, 61.2 ps on 5 pins | `signoff run signoff/vqm_top.toml`, runs/top_eighth_pass.rst, sections 9 and 12 |
 | Top IR, DRC, LVS, gate-level simulation | as specified | eighth pass after the ECO stage's fifth run: DRC (297 of 1,484 windows), LVS and gate-level simulation pass; static IR with the tiles' power VDD 3.33%, VSS 3.21% against 2% (fourth run, without it, 1.77% and 1.66%); both levels VDD 3.734% and VSS 3.597% of 3% (`make check-ir-rails`) | same |
 | Flat timing, tile budgets, clock skew | met | eighth pass after the ECO stage's fifth run, routed: fail 3, 57 and 21 items (flat setup -54.6 ps, hold -7.2 ps; runs/top_eighth_pass.rst, section 12) | `make check-flat-timing check-tile-budgets check-clock-skew` |
@@ -216,10 +219,11 @@ them and not yet mended:
 - When a repair round's incremental route overflows, the top's global
   route stage routes all nets again after that round's repair, so the
   stage can end on wires that no repair has seen (13 pins over their slew
-  limit in the eleventh pass, runs/top_eleventh_pass.rst, section 4).
+  limit in the eleventh pass's first placement, runs/top_eleventh_pass.rst,
+  section 4).
 - The tile views' 80 ps input limit is held by repair on estimated wires;
-  the eleventh pass's global route stage ended with ten tile inputs over
-  it, which the top's view then times as if they met it.
+  the eleventh pass's global route stage ends with four tile inputs over
+  it (up to 142.1 ps), which the top's view then times as if they met it.
 
 ## Documents
 
