@@ -14,7 +14,7 @@ TILE_VIEW_SPEF   ?= $(TILE_DIR)/final.spef
 export TOP_DIR TOP_TILE_VIEWS
 
 .PHONY: tile-views floorplan-top scan-top pdn-top pins-top global-place-top place-top \
-        cts-top repair-top global-route-top route-top eco-top finish-top gds-top \
+        cts-top repair-top global-route-top droute-top route-top eco-top finish-top gds-top \
         bumps-top ir-top check-floorplan-top clean-top
 
 # ----------------------------------------------------------------------------
@@ -79,8 +79,15 @@ $(TOP_DIR)/8_repair.odb: $(TOP_DIR)/7_cts.odb $(call sources,$(TOP_SDC) flow/top
 $(TOP_DIR)/9_global_route.odb: $(TOP_DIR)/8_repair.odb $(call sources,$(TOP_SDC) flow/top/global_route.tcl flow/top/closure.tcl)
 	$(call run_top_stage,global_route,$<)
 
-$(TOP_DIR)/10_route.odb: $(TOP_DIR)/9_global_route.odb $(call sources,flow/top/detail_route.tcl flow/top/closure.tcl)
+$(TOP_DIR)/10_droute.odb: $(TOP_DIR)/9_global_route.odb $(call sources,flow/top/detail_route.tcl flow/top/closure.tcl)
 	$(call run_top_stage,detail_route,$<)
+
+# The detailed route's report comes with its database.
+$(TOP_DIR)/route_drc.rpt: $(TOP_DIR)/10_droute.odb
+	@test -f $@
+
+$(TOP_DIR)/10_route.odb: $(TOP_DIR)/10_droute.odb $(TOP_DIR)/route_drc.rpt $(call sources,flow/top/route_fix.tcl flow/top/route_markers.tcl flow/top/closure.tcl flow/common/eco.tcl)
+	$(call run_top_stage,route_fix,$<)
 
 $(TOP_DIR)/11_eco.odb: $(TOP_DIR)/10_route.odb $(call sources,$(TOP_SDC) flow/top/eco.tcl flow/top/eco_repair.tcl flow/top/eco_edits.tcl flow/top/eco_flavour.tcl flow/top/closure.tcl flow/common/eco.tcl flow/common/extract.tcl)
 	$(call run_top_stage,eco,$<)
@@ -115,10 +122,28 @@ place-top:        $(TOP_DIR)/6_place.odb
 cts-top:          $(TOP_DIR)/7_cts.odb
 repair-top:       $(TOP_DIR)/8_repair.odb
 global-route-top: $(TOP_DIR)/9_global_route.odb
+droute-top:       $(TOP_DIR)/10_droute.odb
 route-top:        $(TOP_DIR)/10_route.odb
 eco-top:          $(TOP_DIR)/11_eco.odb
 finish-top:       $(TOP_DIR)/final.odb
 gds-top:          $(TOP_DIR)/final.gds
+
+# ----------------------------------------------------------------------------
+# Report reader of the route_fix stage
+# ----------------------------------------------------------------------------
+# Three markers of the eleventh pass are read as three, an empty report as
+# none, and a report with a cut bbox line stops the reader.
+.PHONY: check-route-markers
+check-route-markers: flow/top/route_markers.tcl scripts/route_markers_case.tcl \
+                     tests/cases/route_drc_three.rpt tests/cases/route_drc_unread.rpt
+	mkdir -p $(BUILD)/checks
+	: > $(BUILD)/checks/route_drc_empty.rpt
+	MARKER_REPORT=tests/cases/route_drc_three.rpt MARKER_EXPECT=3 \
+	  $(OPENROAD) scripts/route_markers_case.tcl
+	MARKER_REPORT=$(BUILD)/checks/route_drc_empty.rpt MARKER_EXPECT=0 \
+	  $(OPENROAD) scripts/route_markers_case.tcl
+	MARKER_REPORT=tests/cases/route_drc_unread.rpt MARKER_EXPECT=fail \
+	  $(OPENROAD) scripts/route_markers_case.tcl
 
 # ----------------------------------------------------------------------------
 # Bumps, drop estimate and floorplan check

@@ -21,19 +21,22 @@ file delete -force $drc_report
 # on a few hundred violations whose places the final report alone would
 # give. The router also writes its markers every fourth iteration.
 file delete -force {*}[glob -nocomplain $drc_report-*]
+# The eleventh pass's second run (threads 14) came down to 3 violations at
+# iteration 32, after 1 h 11 min, and kept the same 3 markers through
+# iteration 52, another 2 h 10 min, until the session stopped it. All three
+# were M3 spacing to the via stack of the VDD M5 strap at x 459.7 um, in a
+# dense group of cells beside the head SRAM. The router therefore stops at
+# iteration 36, and the route_fix stage moves the cells at any markers left
+# and routes their nets again.
 detailed_route \
     -output_drc           $drc_report \
     -drc_report_iter_step 4 \
-    -droute_end_iter      64 \
+    -droute_end_iter      36 \
     -verbose              1
 
 if {![file exists $drc_report]} {
     utl::error FLW 50 "detailed routing wrote no report at $drc_report"
 }
-# The routed database is kept whatever the check below finds, so that
-# violations left after hours of routing can be read, and routed on, without
-# routing the top again. Only 10_route.odb goes on to the next stage.
-write_db $top_dir/10_route_unchecked.odb
-require_clean_routing $drc_report
-
-write_checkpoint $top_dir/10_route.odb
+# The routed database goes on whatever the report holds; the route_fix stage
+# reads the report and alone decides whether the routing is clean.
+write_db $top_dir/10_droute.odb
