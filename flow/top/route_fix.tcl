@@ -72,13 +72,47 @@ proc marker_cells {marker} {
         foreach inst $found {
             if {[[$inst getMaster] getType] ne "CORE"} continue
             if {[$inst getPlacementStatus] ne "PLACED"} continue
+            dict set all [$inst getName] $inst
             set outline [$inst getBBox]
             if {[$outline xMax] < $bx0 || [$outline xMin] > $bx1 ||
                 [$outline yMax] < $by0 || [$outline yMin] > $by1} continue
             dict set insts [$inst getName] $inst
         }
     }
+    # A marker that an earlier attempt left with no cell near it lies on a
+    # wire between cells further off, so all of its nets' cells move.
+    if {[dict size $insts] == 0 && [info exists all]} {
+        utl::info FLW 77 "no cell within reach of the marker at $box; its nets' [dict size $all] cell(s) move"
+        return [dict values $all]
+    }
     return [dict values $insts]
+}
+
+# The cells of one marker all start just outside its keep-out, on the side
+# of their mean centre, so that the marker's nets need not cross the
+# column. In the eleventh pass's second attempt the two cells of _41067_
+# went to their own nearest sides, and its wire crossed the column again.
+proc move_beside {marker cells} {
+    global fix_keepout_x_um
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [lindex $marker 2] x0 y0 x1 y1
+    set kx0 [expr {round($x0 * $dbu) - round($fix_keepout_x_um * $dbu)}]
+    set kx1 [expr {round($x1 * $dbu) + round($fix_keepout_x_um * $dbu)}]
+    set sum 0
+    foreach inst $cells {
+        set box [$inst getBBox]
+        incr sum [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    set west [expr {$sum / [llength $cells] < ($kx0 + $kx1) / 2}]
+    foreach inst $cells {
+        set box [$inst getBBox]
+        if {$west} {
+            set x [expr {min([$box xMin], $kx0 - [$box getDX])}]
+        } else {
+            set x [expr {max([$box xMin], $kx1)}]
+        }
+        $inst setLocation $x [$box yMin]
+    }
 }
 
 # Signal nets named by the marker.
@@ -187,8 +221,10 @@ while {[llength $markers] > 0} {
     remove_fillers
     set moved [dict create]
     set nets {}
+    set marker_groups {}
     foreach marker $markers {
         set cells [marker_cells $marker]
+        lappend marker_groups $cells
         if {$cells eq {}} {
             utl::error FLW 75 "no movable cell next to marker $marker"
         }
@@ -197,17 +233,22 @@ while {[llength $markers] > 0} {
         }
         lappend nets {*}[marker_nets $marker]
     }
+    set snapshot [instance_snapshot]
     set spacers {}
     foreach marker $markers {
         lappend spacers {*}[marker_keepout $marker $moved]
     }
+    foreach marker $markers cells $marker_groups {
+        move_beside $marker $cells
+    }
     utl::info FLW 76 "attempt $attempt: [dict size $moved] cell(s) moved for [llength $markers] marker(s), [llength $spacers] spacer(s): [lsort [dict keys $moved]]"
-    # The spacers count as unchanged, locked cells; the moved cells are
-    # left where they were, over the spacers' rows, and legalization puts
-    # each at its nearest free place outside the keep-outs.
-    set snapshot [instance_snapshot]
+    # The spacers are locked like every unchanged cell, and legalization
+    # puts each moved cell at its nearest free place outside the keep-outs.
     foreach inst [dict values $moved] {
         dict set snapshot [$inst getName] [list moved]
+    }
+    foreach inst $spacers {
+        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
     legalize_changed $snapshot
     foreach inst $spacers {
@@ -225,6 +266,8 @@ while {[llength $markers] > 0} {
     set report $top_dir/route_fix_drc_$attempt.rpt
     file delete -force $report
     route_touched $report 3
+    # Each attempt's database is kept for reading when the stage fails.
+    write_db $top_dir/10_route_fix_$attempt.odb
     set markers [read_markers $report]
     utl::info FLW 73 "[llength $markers] marker(s) in $report"
 }
