@@ -88,10 +88,12 @@ proc marker_cells {marker} {
     return [dict values $insts]
 }
 
-# The cells of one marker all start just outside its keep-out, on the side
-# of their mean centre, so that the marker's nets need not cross the
-# column. In the eleventh pass's second attempt the two cells of _41067_
-# went to their own nearest sides, and its wire crossed the column again.
+# The cells of one marker all go beside its keep-out, on the side of their
+# mean centre, so that the marker's nets need not cross the column. In the
+# eleventh pass's second attempt the legalizer put the two cells of _41067_
+# on opposite sides, and its wire crossed the column again, so each cell is
+# put at the free sites nearest to it on that side, within three rows and
+# its placement region, and legalization only checks it.
 proc move_beside {marker cells} {
     global fix_keepout_x_um
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -104,15 +106,95 @@ proc move_beside {marker cells} {
         incr sum [expr {([$box xMin] + [$box xMax]) / 2}]
     }
     set west [expr {$sum / [llength $cells] < ($kx0 + $kx1) / 2}]
-    foreach inst $cells {
-        set box [$inst getBBox]
-        if {$west} {
-            set x [expr {min([$box xMin], $kx0 - [$box getDX])}]
-        } else {
-            set x [expr {max([$box xMin], $kx1)}]
+
+    # The other side is taken when the first has no room for every cell.
+    foreach side [list $west [expr {!$west}]] {
+        set places {}
+        foreach inst $cells {
+            set place [free_place $inst $side $kx0 $kx1 $places]
+            if {$place eq {}} break
+            lappend places $place
         }
-        $inst setLocation $x [$box yMin]
+        if {[llength $places] == [llength $cells]} {
+            foreach inst $cells place $places {
+                lassign $place x y orient width height
+                $inst setOrient $orient
+                $inst setLocation $x $y
+            }
+            return
+        }
     }
+    utl::error FLW 78 "no free place on either side of marker [lindex $marker 2] for its cells"
+}
+
+# The free sites nearest to the cell, west of kx0 or east of kx1, within
+# 30 um, three rows and the cell's placement region, and clear of the
+# places already chosen. Returns {x y orientation width height}, or
+# nothing.
+proc free_place {inst west kx0 kx1 chosen} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set reach [expr {30 * $dbu}]
+    set box [$inst getBBox]
+    set width [$box getDX]
+    set row_height [$box getDY]
+    if {$west} {
+        set wx0 [expr {$kx0 - $reach}]
+        set wx1 $kx0
+    } else {
+        set wx0 $kx1
+        set wx1 [expr {$kx1 + $reach}]
+    }
+    set group [$inst getGroup]
+    if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+        foreach bound [[$group getRegion] getBoundaries] {
+            if {[$bound xMin] > [$box xMin] || [$bound xMax] < [$box xMax] ||
+                [$bound yMin] > [$box yMin] || [$bound yMax] < [$box yMax]} continue
+            set wx0 [expr {max($wx0, [$bound xMin])}]
+            set wx1 [expr {min($wx1, [$bound xMax])}]
+        }
+    }
+    set wy0 [expr {[$box yMin] - 3 * $row_height}]
+    set wy1 [expr {[$box yMax] + 3 * $row_height}]
+
+    set taken {}
+    foreach place $chosen {
+        lassign $place x y orient w h
+        lappend taken [list $x $y [expr {$x + $w}] [expr {$y + $h}]]
+    }
+    foreach other [$block getInsts] {
+        if {$other eq $inst} continue
+        set obox [$other getBBox]
+        if {[$obox xMax] <= $wx0 || [$obox xMin] >= $wx1 ||
+            [$obox yMax] <= $wy0 || [$obox yMin] >= $wy1} continue
+        lappend taken [list [$obox xMin] [$obox yMin] [$obox xMax] [$obox yMax]]
+    }
+
+    set best {}
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox yMin] < $wy0 || [$rbox yMax] > $wy1} continue
+        set site_width [[$row getSite] getWidth]
+        set origin [$rbox xMin]
+        set first [expr {$origin + max(0, ($wx0 - $origin + $site_width - 1) / $site_width) * $site_width}]
+        set last  [expr {min($wx1, [$rbox xMax]) - $width}]
+        for {set x $first} {$x <= $last} {incr x $site_width} {
+            set cost [expr {abs($x - [$box xMin]) + abs([$rbox yMin] - [$box yMin])}]
+            if {$best ne {} && $cost >= [lindex $best 0]} continue
+            set free 1
+            foreach t $taken {
+                lassign $t tx0 ty0 tx1 ty1
+                if {$tx1 > $x && $tx0 < $x + $width && $ty1 > [$rbox yMin] && $ty0 < [$rbox yMax]} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                set best [list $cost $x [$rbox yMin] [$row getOrient] $width [$rbox dy]]
+            }
+        }
+    }
+    return [lrange $best 1 end]
 }
 
 # Signal nets named by the marker.
