@@ -104,3 +104,6 @@ top_detail_route_eleventh,vqm_top,detailed route (stopped during iteration 7; be
 top_place_eleventh_keepout,vqm_top,detailed placement with the SRAM keep-outs,-0.8,-1.3,22.7,,,,,top_eleventh_pass.rst
 top_repair_eleventh_keepout,vqm_top,repair with the SRAM keep-outs,-10.3,-35.4,7.0,,,,,top_eleventh_pass.rst
 top_global_route_eleventh_keepout,vqm_top,global route after routed repair round 2 with the SRAM keep-outs,-47.6,-469.8,10.0,0,,,,top_eleventh_pass.rst
+top_detail_route_eleventh_keepout,vqm_top,detailed route with the SRAM keep-outs (3 markers from iteration 32; stopped at iteration 36),,,,,3,,,top_eleventh_pass.rst
+top_route_fix_eleventh_5e60c83,vqm_top,route_fix stage (stopped after three attempts on a marker kept from an earlier call),,,,,1,,,top_eleventh_pass.rst
+top_route_fix_eleventh,vqm_top,route_fix stage (second attempt clean),,,,,0,,,top_eleventh_pass.rst

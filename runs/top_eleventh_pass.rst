@@ -200,3 +200,124 @@ from ``s_deq_req_queue`` into the head and tail stores' match registers
 (-47.6 to -35.7 ps), the same family that the eighth pass's ECO stage
 closed. In the global route database the head SRAM's square holds
 1,274 cells and 165.7 um2 (194 um2 before), and its strip 112.9 um2.
+
+7 Detailed routing with the keep-outs
+=====================================
+
+``make route-top THREADS=14`` at ``82d11d3``, on the global route database
+of section 6, started 08:28 UTC. Violations after each iteration::
+
+    iteration   0       1      2      3    4    6    10   11  16  20  28  32
+    violations  24,162  5,092  4,280  752  502  313  150  86  34  25  4   3
+    elapsed     10:15   7:59   4:58   4:08 2:22 1:16 1:35 0:59 4:12 0:34 2:17 4:10
+
+The keep-outs halved the first iterations' count (29,056 and 8,785 in
+section 5). Iteration 32 ended at 1 h 11 min with 3 violations, and the
+route then kept exactly those 3 markers through iteration 52, another
+2 h 10 min, most of it in stubborn-tile iterations of 15 to 59 min, until
+the end of the session stopped it. No routed database was written. The
+three markers::
+
+    violation type: Metal Spacing
+        srcs: net:_25969_ net:VDD
+        bbox = (459.7020, 55.0630) - (459.7170, 55.0970) on Layer M3
+    (and net:_07590_ at y = 56.683 um, net:_26034_ at y = 57.256 um)
+
+All three lie on the west edge of the VDD M5 strap at x = 459.702 to
+459.822 um, whose via stacks to the M2 rails put an M3 pad on every VDD
+rail. Their cells stand in a dense group of the north dequeue port's
+buffer registers west of the head SRAM, with pins under the strap
+(``_60612_`` at x = 459.702 um, ``_60617_`` across it).
+
+The route stage now ends at iteration 36 and hands its database and
+report to a new route_fix stage (``7c7330b``). That stage moves the
+standard cells on each marker's nets within 1.2 um of it out of a column
+0.6 um to each side of the marker, legalizes them with every other cell
+locked, and routes their nets again. A placement blockage did not keep
+the top region's cells out of the column (a cell moved 0.6 um back into
+one), so the column's free sites are filled with locked spacers while the
+moved cells are legalized. A development run of the stage on the global
+route database with the three markers above moved ``_60612_``,
+``_60617_`` and ``_60695_`` by up to 5.1 um, left ``_60680_`` (outside the
+column) in place, and gave 15 nets to route again.
+
+``make droute-top THREADS=14`` at ``7c7330b`` ran the route again on the
+same database from 14:45 UTC. It gave the same count after every
+iteration and ended at iteration 36, at 16:05 UTC (1 h 20 min), with the
+same three markers. ``make route-top THREADS=14`` then ran the route_fix
+stage:
+
+====================== ================================================
+Attempt                Result
+====================== ================================================
+1                      4 cells for 3 markers (``_60612_``,
+                       ``_60617_``, ``_60695_`` moved, ``_60680_``
+                       outside the column), 37 spacers, 15 nets routed
+                       again; the detailed route of the whole die went
+                       262, 77, 50, 45, 31 and down to 1 violation
+                       (Short, ``_41067_`` to VSS on M3 at x = 459.6 um,
+                       y = 60.7 um, beside the same strap pair) in
+                       24 iterations, 34 min
+2                      2 cells for 1 marker (``_78243_``, ``_78244_``),
+                       40 spacers, 5 nets routed again; 108 violations
+                       after iteration 0, 1 after 24 iterations
+                       (the same net and place), 19 min; stopped with
+                       no cell within 1.2 um of the marker (FLW-0075)
+====================== ================================================
+
+The two cells of ``_41067_`` had gone to opposite sides of the column, so
+its wire crossed the strap pair again. The first attempt's database was
+not kept. The stage now starts a marker's cells beside the column on the
+side of their mean centre, moves every cell of a marker's nets when none
+is within reach, and keeps each attempt's database (``5e60c83``). On the
+route database with the marker of attempt 2 a development run moved both
+cells west (to x = 456.0 and 456.2 um). Legalization still puts each cell
+at its nearest free place, which can be on the other side: with the three
+first markers ``_60617_`` went 2.3 um east and 3.8 um south.
+
+``make route-top THREADS=14`` at ``5e60c83`` ran the stage again from the
+route database, from 17:15 UTC:
+
+====================== ================================================
+Attempt                Result
+====================== ================================================
+1                      the same 4 cells, 15 nets; 311, 83, 42, 28 down
+                       to 1 violation, the short of ``_41067_`` again,
+                       33 min
+2                      ``_78243_`` and ``_78244_``; 215, 36, 33 down to
+                       1, the same marker, 32 min
+3                      no cell within reach, so both cells of
+                       ``_41067_`` moved; 154 down to 1, the same
+                       marker, 21 min; the stage stopped (FLW-0074)
+====================== ================================================
+
+In the third attempt's database ``_78244_`` stands at x = 456.2 um and
+``_78243_`` at 459.0 um, and the wire of ``_41067_`` runs between them
+from y = 56.0 to 59.8 um, with no shape within 2 um of the marker at
+(459.61, 60.75). No other M3 wire overlaps the marker. A detailed route of
+that database in a new session (14 threads, ``-droute_end_iter 1``) ended
+iteration 0 with no violation and wrote an empty report. The router had
+kept the marker from its first call in the session through the two calls
+after it. Each attempt now runs in an openroad session of its own
+(``63ac9a0``). The legalizer had also put one cell of ``_41067_`` on each
+side of the strap pair in attempt 2, so each moved cell is now put by the
+stage at the nearest free sites on its marker's side, and legalization
+only checks them (``9055e9e``).
+
+``make route-top THREADS=14`` at ``63ac9a0`` ran the stage again from the
+route database, from 18:50 UTC, and wrote ``10_route.odb`` at 19:48 UTC:
+
+====================== ================================================
+Attempt                Result
+====================== ================================================
+1                      the same 4 cells, 15 nets; 262, 77, 50, 45, 31
+                       down to 1 violation (the short of ``_41067_``),
+                       37 min
+2                      ``_78243_`` and ``_78244_`` on one side, 5 nets;
+                       145, 17, 16, 15 and 0 violations, empty report,
+                       21 min
+====================== ================================================
+
+``check_placement`` and the supply check pass on the result. This is the
+top's first routed database with no violation since the eighth pass. Its
+ECO, finish and sign-off stages were not run in this session.

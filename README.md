@@ -58,8 +58,16 @@ markers beside the head SRAM's pins, and was stopped. Soft keep-outs
 4 um wide now line the two descriptor SRAMs' pin edges (`82d11d3`), and
 the global route stage ends with no overflow at WNS -47.6 ps, TNS
 -0.47 ns and hold +10.0 ps, with four tile inputs over their 80 ps limit.
-The top has not been routed again, so its figures below are still the
-eighth pass's.
+Its detailed route then came down to three markers at iteration 32
+(1 h 11 min at 14 threads) and kept them for 2 h 10 min more. All three
+lay on the M3 pads of a VDD strap's via stack, in dense cells west of the
+head SRAM. The route stage now stops at iteration 36, and a route_fix
+stage moves the cells at any markers left to free sites beside them and
+routes their nets again, one attempt a session (`7c7330b` to `63ac9a0`,
+runs/top_eleventh_pass.rst, section 7). Its second attempt
+ended with no violation, in 58 min for the stage. The ECO, finish
+and sign-off stages have not run on this pass, so the top's figures below
+are still the eighth pass's.
 
 The tile's lanes now take 5 ns outside on each side in shift, half the
 period, and `make check-budget-pairs` judges both modes (`ae03c98`). The
@@ -196,7 +204,7 @@ the SRAMs' typical-only timing views are estimates.
 | Top logic cells | at most 48,000 | 47,672 with buffers (synthesis of the seventh pass's RTL) | `make synth-top` |
 | Top setup at SS after repair (estimate) | slack at least 0 | eleventh pass WNS -10.3 ps, TNS -0.04 ns, hold +7.0 ps (without the SRAM keep-outs -11.5 ps); tenth pass WNS -14.1 ps, TNS -0.06 ns, hold +10.0 ps; ninth pass WNS -17.0 ps, TNS -0.06 ns, hold +7.2 ps (eighth -11.7 ps, -0.04 ns), estimated wires | `make repair-top`, runs/top_ninth_pass.rst, runs/top_tenth_pass.rst, runs/top_eleventh_pass.rst |
 | Top global routing | no overflow | eleventh pass with the SRAM keep-outs 0 at the stage's end, WNS -47.6 ps (TNS -0.47 ns), hold +10.0 ps, four tile inputs over 80 ps (without them -60.1 ps, 13 pins over their limits after a fallback route); tenth pass 1,740 after 100 extra iterations. Eighth pass: WNS -24.0 ps (TNS -0.15 ns), hold +10.0 ps at the stage's end; ninth pass -8.5 ps (TNS -0.05 ns), +10.0 ps | `make global-route-top`, runs/top_eighth_pass.rst, runs/top_ninth_pass.rst, runs/top_tenth_pass.rst, runs/top_eleventh_pass.rst |
-| Top detailed routing | no violation | eleventh pass (without the SRAM keep-outs) stopped at 1,868 after iteration 6, 1 h 08 min; eighth pass 0 after 33 iterations (3 h 30 min); sixth pass 0 after 20 (4 h 49 min); ninth pass stopped at 203 after 21 (4 h 07 min) | `make route-top THREADS=12`, runs/top_eighth_pass.rst, runs/top_ninth_pass.rst |
+| Top detailed routing | no violation | eleventh pass with the SRAM keep-outs 3 after iteration 36 (1 h 20 min), 0 after the route_fix stage's second attempt (58 min); without them stopped at 1,868 after iteration 6, 1 h 08 min; eighth pass 0 after 33 iterations (3 h 30 min); sixth pass 0 after 20 (4 h 49 min); ninth pass stopped at 203 after 21 (4 h 07 min) | `make route-top THREADS=14`, runs/top_eighth_pass.rst, runs/top_ninth_pass.rst, runs/top_eleventh_pass.rst |
 | Top setup and hold at SS and FF, extracted (estimate) | slack at least 0 | eighth pass after the ECO stage's fifth run: setup +9.3 ps, hold +5.2 ps, output setup pass, no pin over the slew limit, clock slew at TT pass; fourth run -12.4 ps (8 endpoints), hold -1.7 ps, 61.2 ps on 5 pins | `signoff run signoff/vqm_top.toml`, runs/top_eighth_pass.rst, sections 9 and 12 |
 | Top IR, DRC, LVS, gate-level simulation | as specified | eighth pass after the ECO stage's fifth run: DRC (297 of 1,484 windows), LVS and gate-level simulation pass; static IR with the tiles' power VDD 3.33%, VSS 3.21% against 2% (fourth run, without it, 1.77% and 1.66%); both levels VDD 3.734% and VSS 3.597% of 3% (`make check-ir-rails`) | same |
 | Flat timing, tile budgets, clock skew | met | eighth pass after the ECO stage's fifth run, routed: fail 3, 57 and 21 items (flat setup -54.6 ps, hold -7.2 ps; runs/top_eighth_pass.rst, section 12) | `make check-flat-timing check-tile-budgets check-clock-skew` |
@@ -224,6 +232,16 @@ them and not yet mended:
 - The tile views' 80 ps input limit is held by repair on estimated wires;
   the eleventh pass's global route stage ends with four tile inputs over
   it (up to 142.1 ps), which the top's view then times as if they met it.
+- The router can keep a marker from an earlier call in the same session
+  (runs/top_eleventh_pass.rst, section 7). The top's route_fix stage now
+  routes each attempt in a session of its own, but the top's ECO stage
+  routes both its rounds, and the ECO routine retries pins without
+  access, within one session, so a stale marker there would stop the
+  stage on a clean route.
+- The cells under the M5 supply straps' via stacks in the dense region
+  west of the head SRAM leave the router M3 markers that it cannot clear.
+  The route_fix stage moves those cells after routing; the floorplan and
+  power grid do not yet keep cells with pins from under those stacks.
 
 ## Documents
 
