@@ -321,3 +321,18 @@ Attempt                Result
 ``check_placement`` and the supply check pass on the result. This is the
 top's first routed database with no violation since the eighth pass. Its
 ECO, finish and sign-off stages were not run in this session.
+
+A probe extracted the routed database with the project's extraction
+script (``flow/common/extract.tcl``, 12 threads) and timed it in
+OpenROAD at SS and FF with the functional constraints. These are the
+project's own figures, not the sign-off command's, and an estimate, since
+the SRAM views are typical-only::
+
+    worst slack max -5.8
+    worst slack min 10.9
+    tns max -5.8
+    s_deq_data[77] (output)               520.0  525.8   -5.8 (VIOLATED)
+
+One output misses setup by 5.8 ps before the ECO stage, whose rounds
+repair setup and hold on their own extraction. Tile input slews were not
+read in this probe.

@@ -65,7 +65,10 @@ head SRAM. The route stage now stops at iteration 36, and a route_fix
 stage moves the cells at any markers left to free sites beside them and
 routes their nets again, one attempt a session (`7c7330b` to `63ac9a0`,
 runs/top_eleventh_pass.rst, section 7). Its second attempt
-ended with no violation, in 58 min for the stage. The ECO, finish
+ended with no violation, in 58 min for the stage. The project's own
+timing of that database on its extraction gives WNS -5.8 ps (one output)
+and hold +10.9 ps at SS and FF (an estimate on typical-only SRAM views).
+The ECO, finish
 and sign-off stages have not run on this pass, so the top's figures below
 are still the eighth pass's.
 
