@@ -89,7 +89,7 @@ $(TOP_DIR)/route_drc.rpt: $(TOP_DIR)/10_droute.odb
 $(TOP_DIR)/10_route.odb: $(TOP_DIR)/10_droute.odb $(TOP_DIR)/route_drc.rpt $(call sources,flow/top/route_fix.tcl flow/top/route_fix_attempt.tcl flow/top/route_markers.tcl flow/top/closure.tcl flow/common/eco.tcl)
 	$(call run_top_stage,route_fix,$<)
 
-$(TOP_DIR)/11_eco.odb: $(TOP_DIR)/10_route.odb $(call sources,$(TOP_SDC) flow/top/eco.tcl flow/top/eco_repair.tcl flow/top/eco_edits.tcl flow/top/eco_flavour.tcl flow/top/closure.tcl flow/common/eco.tcl flow/common/extract.tcl)
+$(TOP_DIR)/11_eco.odb: $(TOP_DIR)/10_route.odb $(call sources,$(TOP_SDC) flow/top/eco.tcl flow/top/eco_round.tcl flow/top/eco_repair.tcl flow/top/eco_edits.tcl flow/top/eco_flavour.tcl flow/top/closure.tcl flow/top/route_markers.tcl flow/top/route_fix_attempt.tcl flow/common/eco.tcl flow/common/extract.tcl)
 	$(call run_top_stage,eco,$<)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/11_eco.odb $(call sources,$(TOP_SDC) flow/top/finish.tcl flow/top/closure.tcl flow/top/eco_flavour.tcl)
