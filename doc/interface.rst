@@ -177,7 +177,8 @@ queue, so a dequeue of a queue whose only block is still open is empty.
 
 ``deq_req_ready`` is high only in the cycle before the port's head slot, and
 only while the port has no request waiting and no earlier block left to
-issue. A request that is offered with ``ready`` low is held by the source.
+issue. The cycle that issues an earlier block's last beat already counts as
+free. A request that is offered with ``ready`` low is held by the source.
 
 Returned beats wait in an eight-beat buffer in the port while ``deq_ready``
 is low. A port that has no room for a beat pauses its block by four cycles
@@ -202,10 +203,11 @@ decided at the port's next head slot.
 
 Both dequeue ports may request the same queue. Each block goes to exactly
 one port, and the blocks leave the queue in queue order. When both ports
-wait for one queue, the port that took its previous block yields the next
-turn to the other port, whatever other queues either port has taken blocks
-from since. A request on a queue that the other port streams therefore waits
-at most twelve cycles beyond its normal latency.
+wait for one queue's loop, the port that took its previous block yields the
+next turn to the other port, whatever other queues either port has taken
+blocks from since. A request on a queue that the other port streams therefore
+waits at most twelve cycles beyond its normal latency. After a refill, the
+port that decides first takes the next block.
 
 3.4 Enqueue and dequeue on one queue
 ------------------------------------
@@ -257,7 +259,7 @@ Fewer than sixteen free blocks      A refill whose request waits at P starts at 
 beyond those held at a refill        the blocks held for it; any other refill waits
 ==================================== ====================================================
 
-Every error response adds one to ``AXI_ERRORS``.
+Every error response is counted in ``AXI_ERRORS``.
 
 5 Resets
 ========
@@ -276,10 +278,13 @@ empties every queue, returns every block to the free list and abandons the
 overflow engine's work and its segments. Data in DRAM is not read again.
 
 After ``rst_n`` rises, the ports stay closed until the ring has resent every
-register to the main domain (section 6.4), which takes at most 64 cycles
-of ``ring_clk``. Ring writes and reads keep working during
-a main reset. A read of a status register during a main reset returns 0,
-so bit 31 (ready) is clear.
+register to the main domain (section 6.4), at most 64 cycles of ``ring_clk``
+after the later of ``rst_n`` and ``ring_rst_n`` rises. Ring writes and reads
+keep working during a main reset. A read of a status register during a main
+reset returns 0, so bit 31 (ready) is clear. Between the end of a main reset
+and the opening of the ports, the free-block count in ``STATUS`` can read up
+to 1,024 with bit 31 set, because it can be sampled before the enqueue ports
+take their blocks.
 
 5.2 Ring reset
 --------------
@@ -316,7 +321,7 @@ with ``hop`` reduced by one, and a response or no-operation leaves unchanged.
 A message therefore leaves ``ring_out`` five cycles after it enters. A write
 to a read-only or an unused address, and a read of an unused address, gives
 a response with ``data`` 0. Writes to a writable register keep only its
-defined bits.
+defined bits. Bits that a register does not define read as 0.
 
 6.2 Top registers (hop 2)
 -------------------------
@@ -333,15 +338,21 @@ Address Name                 Access Reset   Bits
 0x003   ``REFILL_LEAD``      RW     256     10:0, blocks ahead of the segment at refill start
 0x004   ``AXI_BASE``         RW     0       21:0, address bits 39:18 of the segment areas
 0x005   ``CONTROL``          RW     1       0, eviction enable
-0x100   ``STATUS``           R      0       31 ready, 26:16 segments in use, 10:0 free blocks
-0x101   ``AXI_ERRORS``       R      0       31 ready, 15:0 error responses since main reset
+0x100   ``STATUS``           R      0       31 ready, 26:16 segments in use, 10:0 blocks
+                                            in the free list, without the block that each
+                                            enqueue port holds ahead (1,022 when idle)
+0x101   ``AXI_ERRORS``       R      0       31 ready, 15:0 error responses since main
+                                            reset, saturates at 65,535
 ======= ==================== ====== ======= =============================================
 
 ``RESERVE`` values below 16 act as 16, because a refill needs sixteen blocks.
 The enqueue ports also leave the blocks that the engine holds for the
 refills of segments within sixteen blocks of the head, up to sixteen for
 each segment. At short walk distances each segment in use then costs
-seventeen blocks on chip, so fewer than 64 segments can be in use.
+seventeen blocks on chip, so fewer than 64 segments can be in use. A refill
+takes its sixteen blocks one per cycle once it starts, after any that an
+enqueue port takes in the same cycle, so some of them can come from below
+``RESERVE``.
 ``REFILL_LEAD`` values of 0 act as 1 and 2,047 as 2,046, and
 ``WALK_DISTANCE`` values below the lead so taken plus one act as that sum.
 

@@ -141,12 +141,51 @@ Return lane          Registered feedthrough of the outer tile's responses
 Ring node            Ring register stage, ``SWEEP_CONTROL`` and ``TILE_STATUS``
 ==================== =====================================================
 
-The age table's sweep visits one entry per cycle, 256 cycles a sweep, while
-``SWEEP_CONTROL`` bit 0 is set, and pauses where it is when the bit is clear.
-Whether a sweep ages its entries is fixed at its start, by the sweep number
-and ``SWEEP_CONTROL`` bits 7:4, and the first sweep after reset ages. During
-a sweep the table keeps the oldest valid entry without a skip mark, the first
-one seen among equals, and offers it at the end of the sweep. An allocate,
+The tile's ports are listed below by group, with widths at 256 home blocks
+per bank.
+
+================= ====== ===== ==============================================
+Group             Dir    Width Signals
+================= ====== ===== ==============================================
+``req_``          in     141   ``valid``, ``write``, ``addr[10:0]``,
+                               ``wdata[127:0]``
+``rsp_``          out    129   ``valid``, ``rdata[127:0]``
+``lnk_req_``      in     42    ``valid``, ``write``, ``index[7:0]``,
+                               ``wdata[31:0]``
+``lnk_rsp_``      out    33    ``valid``, ``rdata[31:0]``
+``cand_cmd_``     in     11    ``valid``, ``op[1:0]``, ``index[7:0]``
+``cand_``         out    13    ``valid``, ``index[7:0]``, ``age[3:0]``
+``fwd_in_``       in     194   ``req_``, ``lnk_req_`` and ``cand_cmd_``
+                               signals of the outer tile
+``fwd_out_``      out    194   ``fwd_in_`` one cycle later
+``ret_in_``       in     175   ``rsp_``, ``lnk_rsp_`` and ``cand_`` signals
+                               of the outer tile
+``ret_out_``      out    175   ``ret_in_`` one cycle later
+``ring_in_``      in     48    ``valid``, ``command[1:0]``, ``hop[2:0]``,
+                               ``address[9:0]``, ``data[31:0]``
+``ring_out_``     out    48    as ``ring_in_``
+``ring_synced``   out    1     Set on ``clk`` once the node's copies have
+                               arrived after a main reset (section 9.3)
+Clocks            in     2     ``clk``, ``ring_clk``
+Resets            in     4     ``rst``, ``ring_rst_main``, ``ring_rst``,
+                               ``rst_ring`` (section 9.2)
+Scan              in     9     ``scan_en``, ``scan_in[7:0]``
+Scan              out    8     ``scan_out[7:0]``
+================= ====== ===== ==============================================
+
+A read on ``req_`` or ``lnk_req_`` is answered on ``rsp_`` or ``lnk_rsp_``
+three cycles after the request, and a write is not answered. ``cand_cmd_op``
+is 0 to allocate an entry, 1 to free it, 2 to mark it skip and 3 to clear
+every skip mark. The tile's ring node drops every message while its
+``ring_rst`` is high.
+
+The age table's sweep visits one entry per cycle from index 0 upward, 256
+cycles a sweep, while ``SWEEP_CONTROL`` bit 0 is set, and pauses where it is
+when the bit is clear. Whether a sweep ages its entries is fixed at its
+start, by the sweep number and ``SWEEP_CONTROL`` bits 7:4, and the first
+sweep after reset ages. During a sweep the table keeps the oldest valid
+entry without a skip mark and offers it at the end of the sweep. Among
+equals it keeps the first one seen, so the lowest index. An allocate,
 free or skip command on the entry being visited, the entry held as oldest or
 the entry offered removes it and blocks that cycle's age step on the entry,
 so a stale entry is never offered. The offer is withdrawn two cycles after
@@ -562,7 +601,8 @@ waiting bits follow a registered copy of the written countdown, five cycles
 after the decision, which is still before the queue's next decision. The due
 bit is set while the countdown is at most ``REFILL_LEAD``, and the waiting
 bit when it falls to 1, so a lead lowered over the ring still makes every
-segment due. At countdown 1 the head is P, and a request for q waits until
+segment due. A changed lead applies to a segment from its queue's next
+dequeue. At countdown 1 the head is P, and a request for q waits until
 the refill has ended.
 
 A segment whose countdown c is at most sixteen holds 17 - c blocks of the
@@ -570,16 +610,17 @@ free list, one more for each dequeue of its queue, so that the head's
 arrival at P finds the sixteen blocks of its refill. A segment created at
 such a countdown takes its hold from the sixteen blocks that its copy-out
 frees. The enqueue ports leave ``RESERVE`` plus the held blocks, and the
-hold ends when the refill reads the segment word. Each such segment thus
-costs seventeen blocks on chip, its queue's blocks up to P and its hold, so
-at short walk distances fewer than 64 segments can be in use.
+hold ends when the refill reads the segment word. The refill then takes its
+sixteen blocks one per cycle, after any that an enqueue port takes in the
+same cycle, so some of them can come from below ``RESERVE``. Each such
+segment thus costs seventeen blocks on chip, its queue's blocks up to P and
+its hold, so at short walk distances fewer than 64 segments can be in use.
 
 The engine serves the due segments one refill at a time, in rotating order
 of their numbers. A segment whose head is at P goes first and starts at
 once on its held blocks. Any other due refill starts only while the free
-list holds sixteen blocks beyond those held, and takes them as it starts.
-While a due refill waits for free blocks, an eviction may run to free them.
-A refill may take blocks below ``RESERVE``, which the enqueue ports cannot.
+list holds sixteen blocks beyond those held. While a due refill waits for
+free blocks, an eviction may run to free them.
 
 A request can wait at P only for its own refill, so no request waits for
 ever. Each dequeue port holds one request, the refill that it waits for
