@@ -72,6 +72,14 @@ module vqm_deq_agent #(
   longint       previous_issue_end  = 0;
   bit           previous_known      = 0;
 
+  // Requests that waited, by the port that decided their queue last
+  int           worst_own_loop      = 0;
+  int           worst_other_port    = 0;
+  int           waited_own_loop     = 0;
+  int           waited_other_port   = 0;
+  string        worst_wait_case     = "";
+  longint       own_decision [QUEUES];
+
   int           over_bound          = 0;
   longint       responses           = 0;
   longint       window_start        = -1;
@@ -87,6 +95,8 @@ module vqm_deq_agent #(
     req_valid = 1'b0;
     req_queue = '0;
     ready     = 1'b1;
+    for (int q = 0; q < QUEUES; q++)
+      own_decision[q] = -1000;
   end
 
   function automatic void push(int queue_number, longint not_before = 0);
@@ -105,9 +115,14 @@ module vqm_deq_agent #(
   endfunction
 
   function automatic void clear_latency();
-    worst_latency = 0;
-    worst_plain   = 0;
-    measured      = 0;
+    worst_latency     = 0;
+    worst_plain       = 0;
+    measured          = 0;
+    worst_own_loop    = 0;
+    worst_other_port  = 0;
+    waited_own_loop   = 0;
+    waited_other_port = 0;
+    worst_wait_case   = "";
     for (int i = 0; i < 32; i++)
       latency_seen[i] = 0;
   endfunction
@@ -120,16 +135,21 @@ module vqm_deq_agent #(
     holding        = 0;
     residue        = -1;
     previous_known = 0;
+    for (int q = 0; q < QUEUES; q++)
+      own_decision[q] = -1000;
   endfunction
 
   // ==========================================================================
   // Latency bound of the response whose first beat is out
   // ==========================================================================
 
-  bit     measure_this = 0;
-  bit     plain        = 0;
-  int     allowed      = 10;
-  int     normal       = 6;
+  bit     measure_this      = 0;
+  bit     plain             = 0;
+  int     allowed           = 10;
+  int     normal            = 6;
+  longint previous_decision = -1000;
+  int     previous_port     = -1;
+  longint own_previous      = -1000;
 
   // A request decides at the port's next head slot, later if a loop of its
   // queue is still running: at the slot after the loop on this port, or
@@ -166,8 +186,13 @@ module vqm_deq_agent #(
     if (latency_bound > allowed)
       allowed = latency_bound;
 
+    previous_decision = previous;
+    previous_port     = model.last_decision_port[queue_number];
+    own_previous      = own_decision[queue_number];
+
     model.last_decision[queue_number]      = first_beat - 5;
     model.last_decision_port[queue_number] = PORT;
+    own_decision[queue_number]             = first_beat - 5;
   endfunction
 
   // ==========================================================================
@@ -210,6 +235,23 @@ module vqm_deq_agent #(
         worst_latency = latency;
       if (plain && latency > worst_plain)
         worst_plain = latency;
+
+      if (!plain) begin
+        if (latency > worst_own_loop && latency > worst_other_port)
+          worst_wait_case = $sformatf("port %0d, queue %0d, valid from cycle %0d, counted from %0d, taken %0d, decided %0d, first beat %0d, %0d cycles against a bound of %0d; the queue was last decided in cycle %0d by port %0d, and by this port in cycle %0d",
+                                      PORT, request.queue, request.valid_since, request.start, request.accept,
+                                      first_beat - 5, first_beat, latency, allowed,
+                                      previous_decision, previous_port, own_previous);
+        if (previous_port == PORT) begin
+          waited_own_loop++;
+          if (latency > worst_own_loop)
+            worst_own_loop = latency;
+        end else begin
+          waited_other_port++;
+          if (latency > worst_other_port)
+            worst_other_port = latency;
+        end
+      end
       if (latency >= 0 && latency < 32)
         latency_seen[latency]++;
       if (latency > allowed) begin

@@ -21,6 +21,10 @@
     return (port == 0) ? u_enq_north.backlog() : u_enq_south.backlog();
   endfunction
 
+  function automatic int max_of(int first, int second);
+    return (first > second) ? first : second;
+  endfunction
+
   // Requests a queue of the set that has a committed block nobody claimed
   function automatic bit feed_dequeue(int port, int first, int count, int depth = 2);
     int start;
@@ -236,7 +240,7 @@
   endtask
 
   // ==========================================================================
-  // latency: requests in every slot phase, with eviction and refill active
+  // latency: requests in every slot phase and behind loops of their queue
   // ==========================================================================
 
   longint last_probe [QUEUES] = '{default: -1000};
@@ -283,7 +287,6 @@
     int  probes_during_copy [2] = '{0, 0};
     int  probes_during_refill = 0;
     int  probers_done = 0;
-    int  worst;
     bit  running;
 
     power_on();
@@ -372,7 +375,49 @@
     if (probes_during_refill < 2)
       fail($sformatf("only %0d probes met the refill's read data", probes_during_refill));
 
+    // Phase 3: requests behind a loop of their queue, from the same port
+    // and from the other port
     u_deq_south.exact_latency = 0;
+    step("requests behind a loop of their queue");
+    wait_dequeue_idle();
+    fill_queue(0, 40, 12, 1, 3);
+    fill_queue(1, 41, 12, 1, 3);
+    fill_queue(0, 42, 20, 1, 2);
+    fill_queue(1, 43, 20, 1, 2);
+    fill_queue(0, 44, 24, 1, 1);
+    wait_enqueue_idle();
+    wait_cycles(model.commit_window + 4);
+
+    // Each port on a queue of its own
+    fork
+      stream_queue(2, 40, 12);
+      stream_queue(3, 41, 12);
+    join
+    wait_dequeue_idle();
+
+    // One port streams, the other asks now and then
+    for (int streamer = 2; streamer < 4; streamer++) begin
+      int queue  = (streamer == 2) ? 42 : 43;
+      int waiter = (streamer == 2) ? 3 : 2;
+      stream_queue(streamer, queue, 16);
+      for (int i = 0; i < 4; i++) begin
+        wait_cycles(model.rng.range(10, 30));
+        dequeue(waiter, queue);
+      end
+      wait_dequeue_idle();
+    end
+
+    // Both ports stream one queue. Each asks once more than the queue
+    // holds, so the last two answers are empty.
+    stream_queue(2, 44, 13);
+    stream_queue(3, 44, 13);
+    wait_dequeue_idle();
+    if (u_deq_north.waited_own_loop + u_deq_south.waited_own_loop == 0 ||
+        u_deq_north.waited_other_port == 0 || u_deq_south.waited_other_port == 0)
+      fail($sformatf("requests behind a loop: %0d on the same port, %0d and %0d behind the other port",
+                     u_deq_north.waited_own_loop + u_deq_south.waited_own_loop,
+                     u_deq_north.waited_other_port, u_deq_south.waited_other_port));
+
     step("drain");
     drain_all();
     wait_segments(0, 400);
@@ -382,15 +427,28 @@
       if (u_deq_north.latency_seen[latency] == 0 || u_deq_south.latency_seen[latency] == 0)
         fail($sformatf("read latency %0d never seen (north %0d, south %0d times)", latency,
                        u_deq_north.latency_seen[latency], u_deq_south.latency_seen[latency]));
-    for (int latency = 6; latency <= 10; latency++)
-      $display("latency %0d cycles: north %0d, south %0d requests", latency,
-               u_deq_north.latency_seen[latency], u_deq_south.latency_seen[latency]);
-    // The figure leaves out requests that waited for their queue's loop
-    worst = (u_deq_north.worst_plain > u_deq_south.worst_plain) ?
-            u_deq_north.worst_plain : u_deq_south.worst_plain;
+    for (int latency = 6; latency < 32; latency++)
+      if (latency <= 10 || u_deq_north.latency_seen[latency] + u_deq_south.latency_seen[latency] > 0)
+        $display("latency %0d cycles: north %0d, south %0d requests", latency,
+                 u_deq_north.latency_seen[latency], u_deq_south.latency_seen[latency]);
     $display("probes: %0d and %0d met copy-out writes, %0d met refill reads",
              probes_during_copy[0], probes_during_copy[1], probes_during_refill);
-    $display("FIGURE read_latency_cycles %0d", worst);
+    $display("requests measured: north %0d of %0d, south %0d of %0d",
+             u_deq_north.measured, u_deq_north.responses, u_deq_south.measured, u_deq_south.responses);
+
+    // Worst by class, then over every measured request
+    $display("worst latency of waiting requests: %0d cycles behind a loop of the same port (%0d requests), %0d cycles behind the other port (%0d requests)",
+             max_of(u_deq_north.worst_own_loop, u_deq_south.worst_own_loop),
+             u_deq_north.waited_own_loop + u_deq_south.waited_own_loop,
+             max_of(u_deq_north.worst_other_port, u_deq_south.worst_other_port),
+             u_deq_north.waited_other_port + u_deq_south.waited_other_port);
+    if (max_of(u_deq_north.worst_own_loop, u_deq_north.worst_other_port) >=
+        max_of(u_deq_south.worst_own_loop, u_deq_south.worst_other_port))
+      $display("worst waiting request: %s", u_deq_north.worst_wait_case);
+    else
+      $display("worst waiting request: %s", u_deq_south.worst_wait_case);
+    $display("FIGURE read_latency_plain_cycles %0d", max_of(u_deq_north.worst_plain, u_deq_south.worst_plain));
+    $display("FIGURE read_latency_cycles %0d", max_of(u_deq_north.worst_latency, u_deq_south.worst_latency));
   endtask
 
   // ==========================================================================
