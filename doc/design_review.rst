@@ -36,7 +36,7 @@ fix and the test or run that covers it. Bench runs are named by their
        reaches the pins from the edge-5 register through the fall-through
        return buffer. Latency 6 to 9.
      - ``latency``: requests in all four phases on both dequeue ports,
-       ``FIGURE read_latency_cycles``
+       ``FIGURE read_latency_plain_cycles``
    * - R2
      - Both dequeue ports, or a request and a head write, meet on the
        single-port head SRAM, and the loser waits four more cycles.

@@ -189,14 +189,20 @@ per beat, so beats are never lost and never reordered.
 
 The read latency is counted from the first cycle in which a request is valid
 and its port has no earlier block left to issue, to the cycle in which the
-first beat is valid at the port, with ``deq_ready`` held high. It is 6 to 9
-cycles, depending on the slot phase in which the request arrives, and never
-exceeds 10. An empty response has the same latency.
+first beat is valid at the port, with ``deq_ready`` held high. For a queue
+whose next-pointer loop is not running it is 6 to 9 cycles, depending on the
+slot phase in which the request arrives. An empty response has the same
+latency.
 
 A queue gives at most one block every eight cycles, because the successor
 of each head comes from the next-pointer loop. A request for a queue whose
 loop is still running waits at the port for the loop to end, and is then
-decided at the port's next head slot.
+decided at the port's next head slot. Such a request takes more than 10
+cycles. Behind a loop started by the other port it can take its normal
+latency plus twelve cycles (section 3.3), 21 cycles in all. In the
+testbench's latency run the worst request took 21 cycles behind the other
+port's loop and 13 behind its own port's loop, and only the requests whose
+queue had no loop running stayed within 10 cycles.
 
 3.3 Two ports on one queue
 --------------------------

@@ -192,7 +192,7 @@ the SRAMs' typical-only timing views are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained throughput | at least 3.99 beats/cycle | 4.00 | `signoff run signoff/vqm_tile.toml` (bench) |
-| Read latency, worst case | at most 10 cycles | 9 | same |
+| Read latency, worst case | at most 10 cycles | 21, a request behind a loop of its queue that the other port started (13 behind its own port's loop); 9 for every request whose queue had no loop running, the only requests within 10 (miss, in `signoff/pending`) | bench's latency run, `signoff run signoff/vqm_top.toml --only design,bench,goals` at `c9f4ca3` |
 | Next-pointer round trip, banks 0 to 3 | 8 cycles, equal | 8, 8, 8, 8 | same |
 | Coverage, lines and branches | at least 90% | tile 100% and 100%, top 98.9% and 97.8% | `signoff run ... --only lock,design,bench,coverage,mutants` |
 | Mutants caught, tile | 85% (all), 70% (control) | 83.3% (25 of 30), control 85% (sixth pass) | same, survivors argued in `signoff/pending` |
