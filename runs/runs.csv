@@ -108,3 +108,6 @@ top_detail_route_eleventh_keepout,vqm_top,detailed route with the SRAM keep-outs
 top_route_fix_eleventh_5e60c83,vqm_top,route_fix stage (stopped after three attempts on a marker kept from an earlier call),,,,,1,,,top_eleventh_pass.rst
 top_route_fix_eleventh,vqm_top,route_fix stage (second attempt clean),,,,,0,,,top_eleventh_pass.rst
 top_route_fix_eleventh_sta,vqm_top,route_fix stage output extracted and timed by a probe (estimate),-5.8,-5.8,10.9,,0,,,top_eleventh_pass.rst
+top_global_route_rebuild,vqm_top,global route after routed repair round 3 (round 2 fell back to a full route),-70.9,-1025.5,9.8,0,,,,top_eleventh_pass.rst
+top_detail_route_rebuild,vqm_top,detailed route stopped at iteration 36,,,,,1,,,top_eleventh_pass.rst
+top_route_fix_rebuild,vqm_top,route_fix stage (first attempt clean),,,,,0,,,top_eleventh_pass.rst

@@ -336,3 +336,89 @@ the SRAM views are typical-only::
 One output misses setup by 5.8 ps before the ECO stage, whose rounds
 repair setup and hold on their own extraction. Tile input slews were not
 read in this probe.
+
+8 Rebuild, and the ECO stage's sessions
+=======================================
+
+The machine started with an empty build folder. ``make gds-tile
+THREADS=6`` at ``464adf5`` rebuilt the tile in 54 min, with the sixth
+pass's detailed route (7,805 violations after iteration 0, none after
+iteration 7) and its finish figures (hold +8.6 ps). ``make gds-top
+THREADS=14`` at ``2d1a49c`` then ran the top from its tile views. A
+``signoff run`` of the bench, coverage and mutants ran beside it on one
+other core.
+
+The ECO stage was changed before the run (``f7210f7``). Each round now
+runs in an openroad session of its own (``flow/top/eco_round.tcl``), and
+markers that a round's detailed route leaves go to the route_fix stage's
+attempts, each also in a session of its own, instead of stopping the
+stage. The antenna check moves to the last round's database.
+
+The placement and repair stages gave the eleventh pass's figures again
+(detailed placement -0.8 ps and hold +22.7 ps, repair -10.3 ps and
++7.0 ps). The global route stage did not:
+
+====================== ========================= =========================
+Step                   Eleventh pass, section 6  Rebuild
+====================== ========================= =========================
+First route            demand 1,096,179;         demand 1,096,163;
+                       WNS -124.8 ps,            WNS -124.8 ps,
+                       TNS -4.80 ns,             TNS -4.72 ns,
+                       hold -4.6 ps              hold -4.6 ps
+Repair round 1         -57.4 ps, -1.21 ns,       -83.5 ps, -4.96 ns,
+                       hold -1.4 ps              hold -39.8 ps
+Repair round 2         -47.6 ps, -0.47 ns,       incremental route
+                       +10.0 ps                  overflow 48 (FLW-0067),
+                                                 all nets routed again:
+                                                 -111.4 ps, -3.16 ns,
+                                                 hold -2.5 ps
+Repair round 3         not run                   -70.9 ps, -1.03 ns,
+                                                 +9.8 ps, no overflow
+====================== ========================= =========================
+
+The scripts, the netlist, the tile's layout and the thread count were
+those of section 6, so the stage does not repeat exactly at a fixed
+thread count. The first route already differs by 16 in demand, and the
+repair rounds then take different paths. The cause was not found. The
+worst paths are the same family as before, from ``s_deq_req_queue`` into
+the head store's match registers (-70.9 to -60.5 ps).
+
+The detailed route stage (``make gds-top`` continuing, from 01:56 UTC)
+ended at iteration 36 at 03:25 UTC (1 h 29 min) with one marker.
+Violations after each iteration::
+
+    iteration   0       1      2      3    4    6    10   15  19  21  29  32  35
+    violations  24,601  5,038  4,394  853  534  334  120  57  13  4   2   1   1
+
+The last marker lies beside the same VDD M5 strap at x = 459.7 um as the
+eleventh pass's three::
+
+    violation type: Short
+        srcs: net:_26142_ net:net15133
+        bbox = (459.6070, 53.6040) - (459.6890, 53.6220) on Layer M2
+
+The route_fix stage's first attempt moved two cells (``_60788_`` and
+``_60796_``) beside the strap with 20 spacers, routed 8 nets again, and
+ended with no violation (102, 16, 14, 4, 4 and 0 violations, 12 min).
+``check_placement`` and the supply check pass, and ``10_route.odb`` was
+written at 03:40 UTC.
+
+The ECO stage started at 03:44 UTC. Round 1's extraction of the routed
+database and its repair session gave (the repair's own analysis at SS and
+FF on that extraction, typical-only SRAM views, so an estimate)::
+
+    before repair     worst slack max -66.4    worst slack min -15.3
+    after repair      worst slack max -16.6    worst slack min   5.1
+
+The repair upsized 9 drivers for 14 pins over the slew limit, split one
+``ring_clk`` leaf (8 of 20 sinks, gap 38.5 um), resized 465 cells
+(427 threshold swaps) and added 21 hold buffers: 554 edits, of which 401
+swaps kept their wires, and 135 nets to route again. The eleventh pass's
+first routed database had -5.8 ps and +10.9 ps on the project's own probe
+(section 7), so the rebuild's routed timing is much further from closure.
+
+The round's detailed route went 785, 61 and 55 violations in its first
+three iterations. In the fourth, the router found no access point for
+``g_dequeue[1].u_port.buffer_data[2][91]$_DFFE_PP_/D`` (DRT-1231). The ECO
+routine then destroyed that net's wires and started the route again in the
+same session, which went 834, 109, 100, 77, 77, 50 and 50.
