@@ -111,3 +111,4 @@ top_route_fix_eleventh_sta,vqm_top,route_fix stage output extracted and timed by
 top_global_route_rebuild,vqm_top,global route after routed repair round 3 (round 2 fell back to a full route),-70.9,-1025.5,9.8,0,,,,top_eleventh_pass.rst
 top_detail_route_rebuild,vqm_top,detailed route stopped at iteration 36,,,,,1,,,top_eleventh_pass.rst
 top_route_fix_rebuild,vqm_top,route_fix stage (first attempt clean),,,,,0,,,top_eleventh_pass.rst
+top_eco_rebuild_round1,vqm_top,ECO round 1 routed (49 markers cleared by one route_fix attempt) and extracted by round 2 (estimate); stage stopped in round 2,-65.9,,4.8,,0,,,top_eleventh_pass.rst

@@ -422,3 +422,31 @@ three iterations. In the fourth, the router found no access point for
 ``g_dequeue[1].u_port.buffer_data[2][91]$_DFFE_PP_/D`` (DRT-1231). The ECO
 routine then destroyed that net's wires and started the route again in the
 same session, which went 834, 109, 100, 77, 77, 50 and 50.
+From the seventh iteration after the restart the count stayed at 49 for
+the rest of the route's 64 iterations, and the round wrote
+``11_eco_round1.odb`` with 49 markers at 04:29 UTC::
+
+    Lef58EolKeepOut 18, Short 12, Lef58CutSpacingTable 8,
+    Lef58SpacingEndOfLine 6, Metal Spacing 5
+
+Some of them lie beside the VDD strap at x = 459.7 um again (around
+y = 55 to 60 um), the others between x = 456 and 509 um, y = 83 to 94 um.
+Whether any of them was kept from the route's first call in the session,
+as in section 7, was not checked. The stage then gave them to the
+route_fix attempts, each in a session of its own. The first attempt
+moved 62 cells for the 49 markers, with 1,703 spacers, and routed
+184 nets again.
+It went 2,025, 361, 295, 55, 13, 4, 4 and 0 violations, and wrote its
+database at 04:48 UTC.
+
+Round 2's extraction of that database, in its repair session::
+
+    before repair     worst slack max -65.9    worst slack min   4.8
+    after repair      worst slack max -23.7    worst slack min   5.1
+
+So round 1 mended hold (-15.3 to +4.8 ps) but left setup where it was
+(-66.4 to -65.9 ps), although its repair had estimated -16.6 ps. The
+repair's estimate and the routed result part by about 50 ps here, against
+a few picoseconds in the eighth pass's rounds. Round 2 (60 edits) was
+routing when the run was stopped at the end of the session's time, so no
+``11_eco.odb`` was written.

@@ -31,11 +31,12 @@ which carries the mended RTL and the tile's sixth pass. It has been routed
 with no violation twice, the second time on a rebuild at `2d1a49c`
 (section 8), whose global route stage did not repeat the first run's
 figures. On the ECO stage's extraction, that routed database has setup WNS
--66.4 ps and hold -15.3 ps at SS and FF (estimate), and the first round's
-repair estimates -16.6 ps and +5.1 ps. The round's detailed route had not
-ended when the run was stopped. The eleventh pass has therefore not been
-through the ECO, finish and sign-off stages, the flat checks or `make
-handoff`, and the mends are not yet in a finished layout.
+-66.4 ps and hold -15.3 ps at SS and FF (estimate). The stage's first
+round mended hold (+4.8 ps) but not setup (-65.9 ps, where its repair had
+estimated -16.6 ps), and its second round had not ended when the run was
+stopped. The eleventh pass has therefore not been through the ECO, finish
+and sign-off stages, the flat checks or `make handoff`, and the mends are
+not yet in a finished layout.
 
 The last finished top layout is the eighth pass's, from the ECO stage's
 fifth run (`78b910f` and `4a81214` on a checkout of `39d57f5`). Its RTL
