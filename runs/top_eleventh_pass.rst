@@ -448,5 +448,5 @@ So round 1 mended hold (-15.3 to +4.8 ps) but left setup where it was
 (-66.4 to -65.9 ps), although its repair had estimated -16.6 ps. The
 repair's estimate and the routed result part by about 50 ps here, against
 a few picoseconds in the eighth pass's rounds. Round 2 (60 edits) was
-routing when the run was stopped at the end of the session's time, so no
+routing when the run was stopped, so no
 ``11_eco.odb`` was written.
