@@ -197,8 +197,8 @@ latency.
 A queue gives at most one block every eight cycles, because the successor
 of each head comes from the next-pointer loop. A request for a queue whose
 loop is still running waits at the port for the loop to end, and is then
-decided at the port's next head slot. Such a request takes more than 10
-cycles. Behind a loop started by the other port it can take its normal
+decided at the port's next head slot. Such a request takes 10 cycles or
+more. Behind a loop started by the other port it can take its normal
 latency plus twelve cycles (section 3.3), 21 cycles in all. In the
 testbench's latency run the worst request took 21 cycles behind the other
 port's loop and 13 behind its own port's loop, and only the requests whose
