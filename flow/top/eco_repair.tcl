@@ -32,8 +32,24 @@ set_false_path -setup -from [get_ports $scan_enable_port]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+# The worst endpoints and the worst setup path, before the repair and after
+# it, so that the repair's figures can be laid beside the next round's
+# extraction of the same endpoints.
+proc worst_setup_end {} {
+    set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1]
+    return [get_property [lindex $paths 0] endpoint]
+}
+proc report_eco_paths {when} {
+    puts "ECO paths $when the repair"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format end -digits 1
+    report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format end -digits 1
+    report_checks -path_delay max -to [worst_setup_end] -fields {slew capacitance fanout net} -digits 1
+}
+report_eco_paths before
+set worst_setup_end [worst_setup_end]
 
 # ============================================================================
 # Slew drivers
@@ -305,8 +321,9 @@ set eco_hold_margin  5
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $routed_repair_tns -skip_pin_swap \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold  -hold_margin  $eco_hold_margin -allow_setup_violations
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+report_eco_paths after
+puts "ECO path to the endpoint that was worst before the repair"
+report_checks -path_delay max -to $worst_setup_end -fields {slew capacitance fanout net} -digits 1
 
 # ============================================================================
 # Edits
