@@ -4,7 +4,8 @@ vqm_tile,bench_next_pointer_cycles_bank0,8
 vqm_tile,bench_next_pointer_cycles_bank1,8
 vqm_tile,bench_next_pointer_cycles_bank2,8
 vqm_tile,bench_next_pointer_cycles_bank3,8
-vqm_tile,bench_read_latency_cycles,9
+vqm_tile,bench_read_latency_cycles,21
+vqm_tile,bench_read_latency_plain_cycles,9
 vqm_tile,cell_area_um2,2629.56
 vqm_tile,core_area_um2,26258
 vqm_tile,die_area_um2,26624.2
