@@ -112,3 +112,5 @@ top_global_route_rebuild,vqm_top,global route after routed repair round 3 (round
 top_detail_route_rebuild,vqm_top,detailed route stopped at iteration 36,,,,,1,,,top_eleventh_pass.rst
 top_route_fix_rebuild,vqm_top,route_fix stage (first attempt clean),,,,,0,,,top_eleventh_pass.rst
 top_eco_rebuild_round1,vqm_top,ECO round 1 routed (49 markers cleared by one route_fix attempt) and extracted by round 2 (estimate); stage stopped in round 2,-65.9,,4.8,,0,,,top_eleventh_pass.rst
+tile_signoff_second_rebuild,vqm_tile,signoff run on the tile rebuilt at a754a26 (setup SS / hold FF),3.2,,8.6,,0,,,top_eleventh_pass.rst
+top_global_route_second_rebuild,vqm_top,global route after routed repair round 2 (same as the first run),-47.6,-469.8,10.0,0,,,,top_eleventh_pass.rst

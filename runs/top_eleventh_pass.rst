@@ -450,3 +450,86 @@ repair's estimate and the routed result part by about 50 ps here, against
 a few picoseconds in the eighth pass's rounds. Round 2 (60 edits) was
 routing when the run was stopped, so no
 ``11_eco.odb`` was written.
+
+9 Second rebuild
+================
+
+The machine again started with an empty build folder. ``make gds-tile
+THREADS=6`` at ``a754a26`` rebuilt the tile from synthesis (14:22 to
+15:56 UTC), with the sixth pass's figures again: detailed route 7,805
+violations after iteration 0 and none after iteration 7, finish setup WNS
+0.0 ps and hold +8.6 ps. The tile's whole ``signoff run -j 2 --record``
+on that GDS gave SIGNOFF OPEN with 26 checks passing and only the mutants
+open (25 of 30), setup +3.2 ps and hold +8.6 ps, as in the sixth pass's
+run.
+
+``make gds-top THREADS=14`` at ``b48ca5a`` (the scripts of ``2d1a49c``,
+with the ECO repair's path reports added) then ran the top from 15:57 UTC.
+This time every stage repeated section 6's first run, not section 8's
+rebuild:
+
+====================== ========================= =========================
+Step                   Section 6 and 7           This rebuild
+====================== ========================= =========================
+Detailed placement     -0.8 ps, hold +22.7 ps    -0.8 ps, hold +22.7 ps
+Repair                 -10.3 ps, hold +7.0 ps    -10.3 ps, hold +7.0 ps
+First route            demand 1,096,179;         demand 1,096,179;
+                       WNS -124.8 ps,            WNS -124.8 ps,
+                       TNS -4.80 ns              TNS -4.80 ns
+Repair round 1         -57.4 ps, -1.21 ns,       -57.4 ps, -1.21 ns,
+                       hold -1.4 ps              hold -1.4 ps
+Repair round 2         -47.6 ps, -0.47 ns,       -47.6 ps, -0.47 ns,
+                       +10.0 ps                  +10.0 ps
+Detailed route,        24,162                    24,162
+iteration 0
+====================== ========================= =========================
+
+The global route stage is therefore repeatable on one repair database,
+as section 4 had found at 8 and 12 threads. Section 8's rebuild must have
+started that stage from a repair database that differed, although its
+placement and repair figures were the same to 0.1 ps. What differed there
+was not found, since that run kept no checksums. This run's SHA-1
+sums, taken with ``sha1sum`` as each file was written, are given here so
+that the next rebuild can be compared stage by stage::
+
+    0b61bff67f5f1a675364f4bfa8e7f3e796a4ab8d  vqm_top/tile/vqm_tile_SS.lib
+    7a957de738413a560f66d7a99daa00e521ca9606  vqm_top/tile/vqm_tile_TT.lib
+    cc5aa07a122dbe31e84a7881ea76af9441de03e0  vqm_top/tile/vqm_tile_FF.lib
+    f4701d0d25f60565cbba929c6becf973afc857f0  vqm_top/tile/vqm_tile.lef
+    9e6d58eb5c55856f8b5839a8cb09d9cc0e28587e  synth/vqm_top/synth.v
+    880a97143d8420f143ae14c5bc02101d848f59c1  vqm_top/1_floorplan.odb
+    1e114f47e07e4faf60d858cfac54537a9f06be46  vqm_top/5_global.odb
+    24c37df3f73c50a624769b65bb772298582cc147  vqm_top/6_place.odb
+    a2ff3742cba332598cb78e36fdbfaeb76203ade7  vqm_top/7_cts.odb
+    fd9b867b44e4b624835edabf3ca7d1977a4c3357  vqm_top/8_repair.odb
+
+Whether a database's bytes repeat at all between two runs of one stage
+has not been tried.
+
+The detailed route stage started at 17:18 UTC and gave section 7's count
+after every iteration it reached::
+
+    iteration   0       1      2      3    4    6    10   11  13  16
+    violations  24,162  5,092  4,280  752  502  313  150  86  74  34
+    elapsed     21:13   26:05  16:23  9:18 3:59 2:28
+
+Each iteration took two to three times as long as in section 7 (10:15
+and 7:59 for the first two there), with the same counts. The cause was
+not looked into; the tile's route in the same session took 48 min
+against 51 min in its sixth pass. The run was stopped at iteration 16 or
+later at the landing, before its database was written, so no ECO round
+ran on this rebuild.
+
+The ECO repair now reports the worst endpoints and the worst setup path
+before and after its repair, and the path to the endpoint that was worst
+before it (``b48ca5a``), so that a round's estimate can be laid beside
+the next round's extraction path by path. The report was tried on the
+tile's routed database and extraction in a development script; the stage
+has not yet run with it. In a second development script on the same
+tile database, a repair with the ECO's options (threshold swaps and
+sizing, 60 ps margin) gave WNS -5.1 ps and TNS -26.4 ps, and reading the
+extraction again after it gave the same figures. So on the tile the
+repair's own analysis of its swapped and resized cells keeps the
+extracted parasitics; that is not the cause of section 8's 50 ps gap
+between round 1's estimate and its routed result, which remains
+untraced.

@@ -34,9 +34,12 @@ figures. On the ECO stage's extraction, that routed database has setup WNS
 -66.4 ps and hold -15.3 ps at SS and FF (estimate). The stage's first
 round mended hold (+4.8 ps) but not setup (-65.9 ps, where its repair had
 estimated -16.6 ps), and its second round had not ended when the run was
-stopped. The eleventh pass has therefore not been through the ECO, finish
-and sign-off stages, the flat checks or `make handoff`, and the mends are
-not yet in a finished layout.
+stopped. A second rebuild at `b48ca5a` (section 9) repeated the first
+run's figures stage for stage, through the global route stage (WNS
+-47.6 ps, hold +10.0 ps, no overflow) and into the detailed route, which
+had not ended when the run was stopped. The eleventh pass has therefore
+not been through the ECO, finish and sign-off stages, the flat checks or
+`make handoff`, and the mends are not yet in a finished layout.
 
 The last finished top layout is the eighth pass's, from the ECO stage's
 fifth run (`78b910f` and `4a81214` on a checkout of `39d57f5`). Its RTL
@@ -66,7 +69,7 @@ reached the stage that measures it.
 | Coverage, lines and branches | at least 90% | tile 100% and 100%, top 98.9% and 97.8% | `signoff run ... --only lock,design,bench,coverage,mutants` (top at `2d1a49c`, tile in its sixth pass's whole run) |
 | Mutants caught, tile | 85% (all), 70% (control) | 83.3% (25 of 30), control 85% (miss, survivors argued in `signoff/pending`) | tile's sixth pass, whole run |
 | Mutants caught, top | 85% (all), 70% (control) | 86.7% (26 of 30), control 85% | same as coverage, top at `2d1a49c` |
-| Tile setup and hold at SS and FF, extracted (estimate) | slack at least 0 | setup +3.2 ps, hold +8.6 ps | `signoff run signoff/vqm_tile.toml`, sixth pass |
+| Tile setup and hold at SS and FF, extracted (estimate) | slack at least 0 | setup +3.2 ps, hold +8.6 ps | `signoff run signoff/vqm_tile.toml`, sixth pass, and again on its rebuild at `a754a26` (runs/top_eleventh_pass.rst, section 9) |
 | Tile slew, capacitance, DRC, LVS | as specified | pass | same |
 | Tile static IR drop | 1% (its share of 3%) | VDD 0.41%, VSS 0.39% | same |
 | Tile utilization | 54% at freeze | 53.94% placed, 54.60% routed | `make check-utilization`, fourth pass (the sixth has the same layout) |
@@ -74,8 +77,8 @@ reached the stage that measures it.
 | Strip | 8:1, channels at most 10 um | 1,056.3 x 132.0 um, channels 4 to 6 um | `make floorplan-top` |
 | Top logic cells | at most 48,000 | 47,672 with buffers | `make synth-top`, seventh pass's RTL |
 | Top setup at SS after repair (estimate) | slack at least 0 | eleventh pass WNS -10.3 ps, hold +7.0 ps, estimated wires | `make repair-top`, runs/top_eleventh_pass.rst, sections 6 and 8 |
-| Top global routing | no overflow | eleventh pass, rebuild: 0 at the stage's end, WNS -70.9 ps (TNS -1.03 ns), hold +9.8 ps | `make gds-top THREADS=14` at `2d1a49c`, runs/top_eleventh_pass.rst, section 8 |
-| Top detailed routing | no violation | eleventh pass, rebuild: 1 after iteration 36 (1 h 29 min), 0 after the route_fix stage's first attempt (12 min) | same |
+| Top global routing | no overflow | eleventh pass, second rebuild: 0 at the stage's end, WNS -47.6 ps (TNS -0.47 ns), hold +10.0 ps, as in the first run | `make gds-top THREADS=14` at `b48ca5a`, runs/top_eleventh_pass.rst, section 9 |
+| Top detailed routing | no violation | eleventh pass, first rebuild: 1 after iteration 36 (1 h 29 min), 0 after the route_fix stage's first attempt (12 min) | `make gds-top THREADS=14` at `2d1a49c`, runs/top_eleventh_pass.rst, section 8 |
 | Top setup and hold at SS and FF, extracted (estimate) | slack at least 0 | eighth pass: setup +9.3 ps, hold +5.2 ps, output setup pass, no pin over the slew limit, clock slew at TT pass | `signoff run signoff/vqm_top.toml`, runs/top_eighth_pass.rst, section 12 |
 | Top IR, DRC, LVS, gate-level simulation | as specified | eighth pass: DRC (297 of 1,484 windows), LVS and gate-level simulation pass; static IR with the tiles' power VDD 3.33%, VSS 3.21% against the top's 2% (miss); both levels VDD 3.734% and VSS 3.597% of 3% (miss, `make check-ir-rails`) | same |
 | Flat timing, tile budgets, clock skew | met | eighth pass: fail 3, 57 and 21 items (flat setup -54.6 ps, hold -7.2 ps) | `make check-flat-timing check-tile-budgets check-clock-skew`, runs/top_eighth_pass.rst, section 12 |
@@ -111,10 +114,14 @@ them and not yet mended:
   west of the head SRAM leave the router M3 markers that it cannot clear.
   The route_fix stage moves those cells after routing; the floorplan and
   power grid do not yet keep cells with pins from under those stacks.
-- The top's global route stage did not repeat at a fixed thread count:
-  at the same scripts and 14 threads its first route differed slightly and
-  its repair rounds then diverged (runs/top_eleventh_pass.rst, section 8).
-  The cause has not been found.
+- One rebuild of the top (runs/top_eleventh_pass.rst, section 8) did not
+  repeat the first run: at the same scripts and 14 threads its first
+  global route differed slightly and its repair rounds then diverged,
+  although placement and repair gave the same figures. The next rebuild
+  (section 9) repeated the first run stage for stage, so the difference
+  lay upstream of the global route stage. What differed is not known;
+  section 9 gives the checksums of each stage's files for the next
+  comparison.
 
 ## Documents
 
@@ -159,8 +166,10 @@ target fails if any file is missing or empty (the integration notes,
 section 8). It has not yet been run whole, since no routed top database
 has been built with it.
 
-The tile's runs repeat exactly at a fixed thread count, and the top's
-placement and repair stages did in the last rebuild. The build folder is
+The tile's runs repeat exactly at a fixed thread count. The top's last
+rebuild repeated its first run stage for stage into the detailed route
+(runs/top_eleventh_pass.rst, section 9); an earlier rebuild did not
+(section 8). The build folder is
 `build/`.
 A stage is redone when the content of its committed inputs changes, not
 their dates.
