@@ -509,16 +509,18 @@ has not been tried.
 The detailed route stage started at 17:18 UTC and gave section 7's count
 after every iteration it reached::
 
-    iteration   0       1      2      3    4    6    10   11  13  16
-    violations  24,162  5,092  4,280  752  502  313  150  86  74  34
+    iteration   0       1      2      3    4    6    10   11  13  16  34  35
+    violations  24,162  5,092  4,280  752  502  313  150  86  74  34  3   3
     elapsed     21:13   26:05  16:23  9:18 3:59 2:28
 
 Each iteration took two to three times as long as in section 7 (10:15
 and 7:59 for the first two there), with the same counts. The cause was
 not looked into; the tile's route in the same session took 48 min
-against 51 min in its sixth pass. The run was stopped at iteration 16 or
-later at the landing, before its database was written, so no ECO round
-ran on this rebuild.
+against 51 min in its sixth pass. The stage ended at iteration 36
+with 3 markers, as in section 7, and wrote ``10_droute.odb`` shortly
+before 21:09 UTC. The route_fix stage was running when the run was
+stopped at the landing, so no ``10_route.odb`` was written and no ECO
+round ran on this rebuild.
 
 The ECO repair now reports the worst endpoints and the worst setup path
 before and after its repair, and the path to the endpoint that was worst

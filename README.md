@@ -36,8 +36,9 @@ round mended hold (+4.8 ps) but not setup (-65.9 ps, where its repair had
 estimated -16.6 ps), and its second round had not ended when the run was
 stopped. A second rebuild at `b48ca5a` (section 9) repeated the first
 run's figures stage for stage, through the global route stage (WNS
--47.6 ps, hold +10.0 ps, no overflow) and into the detailed route, which
-had not ended when the run was stopped. The eleventh pass has therefore
+-47.6 ps, hold +10.0 ps, no overflow) and the detailed route (3 markers
+at iteration 36); its route_fix stage had not ended when the run was
+stopped. The eleventh pass has therefore
 not been through the ECO, finish and sign-off stages, the flat checks or
 `make handoff`, and the mends are not yet in a finished layout.
 
