@@ -62,13 +62,16 @@ add_pdn_connect -grid srams -layers {M5 M6}
 
 # Tile supply pins are M6 bars, joined by the M7 straps above them. Each
 # tile draws about 55 mW, which the strip's M7 straps alone took to the M8
-# mesh with a drop of 3% at the tiles, so the tiles get wide M7 straps of
-# their own, 2.5 times as dense, each with vias to M6 and M8. Over a tile the
-# top has no horizontal signal layer, so M7 there carries few of its nets.
+# mesh with a drop of 3% at the tiles, so the tiles get M7 straps of their
+# own, five times as dense, each with vias to M6 and M8. M7 is at most
+# 640 nm wide (M7.W.2), and 0.544 um is the widest width of its width table,
+# so the extra metal comes from the straps' number, not their width; VDD and
+# VSS alternate at an even 1.08 um. Over a tile the top has no horizontal
+# signal layer, so M7 there carries few of its nets.
 define_pdn_grid -name tiles -macro -voltage_domains CORE \
     -cells  vqm_tile \
     -halo   {0.0 0.0 0.0 0.0}
-add_pdn_stripe  -grid tiles -layer M7 -width 1.088 -spacing 0.448 -pitch 4.32 -offset 3.4
+add_pdn_stripe  -grid tiles -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 3.4
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid tiles -layers {M7 M8}
 
