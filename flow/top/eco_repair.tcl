@@ -58,7 +58,9 @@ set worst_setup_end [worst_setup_end]
 # The round's repair sizes for timing only, and buffering needs global
 # routes, so each driver of a pin over its slew limit (eight at SS in the
 # eighth pass's first GDS, inverters and buffers on long wires) gets the
-# next drive strength of its family. A pin driven from a tile gets none.
+# next drive strength of its family. A pin driven from a tile gets none;
+# tile inputs that stay over their target get buffers of their own after it
+# (buffer_tile_inputs).
 # The report is read whole, and a line that is neither a violation nor one
 # of its headings stops the stage.
 proc slew_violators {} {
@@ -301,6 +303,7 @@ foreach net [[ord::get_db_block] getNets] {
 # whose wires are intact.
 global_route -start_incremental
 upsize_slew_drivers
+buffer_tile_inputs $tile_input_slew_target $tile_input_buffer
 utl::info FLW 66 "[split_clock_leaves] clock leaves split"
 upsize_clock_leaf_drivers
 

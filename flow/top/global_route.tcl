@@ -99,8 +99,10 @@ proc end_incremental_route {round} {
 
 proc repair_on_routed_wires {round} {
     global top_dir slew_margin cap_margin setup_margin hold_margin routed_repair_tns
+    global tile_input_slew_target tile_input_buffer
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    buffer_tile_inputs $tile_input_slew_target $tile_input_buffer
     repair_timing -setup -setup_margin $setup_margin -repair_tns $routed_repair_tns
     # Hold repair keeps setup slack. Allowed to spend it, the fifth pass put
     # 811 hold buffers on paths that already failed setup and took WNS from

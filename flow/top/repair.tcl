@@ -36,6 +36,7 @@ balance_clock_groups [[ord::get_db] findMaster $clock_root_buffer] 10.0 20.0 8
 
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+buffer_tile_inputs $tile_input_slew_target $tile_input_buffer
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
 # Hold repair keeps setup slack. Allowed to spend it, the sixth pass took
 # WNS from -22.4 to -88.6 ps with 3764 hold buffers, among them buffers on

@@ -222,3 +222,75 @@ proc report_register_clock_arrivals {} {
     }]
     utl::info FLW 48 "clock arrivals at registers and macros, minimum, 10th, 50th, 90th percentile and maximum: [join $spread {, }] ps"
 }
+
+# ============================================================================
+# Tile input slews
+# ============================================================================
+
+# The tile's slow and typical views hold each data input to 80 ps of slew,
+# the slew at which they take its input checks, and the sign-off electrical
+# check reads that limit from the views. A long wire from a buffer in the
+# top region, or a tile's own output driving the next tile's input, sets a
+# wire-dominated slew, nearly the same at SS and TT, which a larger driver
+# hardly changes. A data input over the target therefore gets a buffer of its
+# own just outside the tile's edge beside the pin, which drives only the
+# pin, and the long wire ends at the buffer's input, where the limit is the
+# cells' 320 ps. The legalizer then finds the buffer a site nearby.
+proc tile_inputs_over {target} {
+    set pins {}
+    foreach tile [get_cells -quiet -filter "ref_name == vqm_tile"] {
+        foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
+            set port [get_property $pin lib_pin_name]
+            if {$port in {clk ring_clk VDD VSS}} continue
+            if {[get_nets -quiet -of_objects $pin] eq ""} continue
+            set slew [get_property $pin slew_max]
+            if {![string is double -strict $slew]} {
+                utl::error FLW 68 "[get_full_name $pin]: tile input slew not read ($slew)"
+            }
+            if {$slew > $target} {
+                lappend pins [list [get_full_name $pin] $slew]
+            }
+        }
+    }
+    return $pins
+}
+
+proc buffer_tile_inputs {target master} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set row   [[[lindex [$block getRows] 0] getSite] getHeight]
+    set site  [[[lindex [$block getRows] 0] getSite] getWidth]
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    set count 0
+    foreach entry [tile_inputs_over $target] {
+        lassign $entry name slew
+        set pin   [get_pins $name]
+        set iterm [sta::sta_to_db_pin $pin]
+        set tile  [[$iterm getInst] getBBox]
+        set box   [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+        # The tile edge nearest the pin, and a place just beyond it.
+        set sides [list \
+            [list [expr {$x - [$tile xMin]}] [expr {[$tile xMin] - $width - 2 * $site}] $y] \
+            [list [expr {[$tile xMax] - $x}] [expr {[$tile xMax] + 2 * $site}] $y] \
+            [list [expr {$y - [$tile yMin]}] $x [expr {[$tile yMin] - 2 * $row}]] \
+            [list [expr {[$tile yMax] - $y}] $x [expr {[$tile yMax] + $row}]]]
+        lassign [lindex [lsort -integer -index 0 $sides] 0] distance to_x to_y
+
+        set buffer_name [string map {/ _ [ _ ] _} $name]_slew
+        set suffix 1
+        while {[$block findInst $buffer_name] ne "NULL"} {
+            set buffer_name [string map {/ _ [ _ ] _} $name]_slew[incr suffix]
+        }
+        insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+            -location [list [expr {double($to_x) / $dbu}] [expr {double($to_y) / $dbu}]] \
+            -buffer_name $buffer_name -net_name ${buffer_name}_net
+        utl::info FLW 68 "$name: slew [format %.1f $slew] ps, buffer $buffer_name at\
+            ([format %.2f [expr {double($to_x) / $dbu}]], [format %.2f [expr {double($to_y) / $dbu}]])"
+        incr count
+    }
+    utl::info FLW 68 "$count tile inputs over [format %.1f $target] ps buffered"
+    return $count
+}
