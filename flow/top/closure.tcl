@@ -44,10 +44,15 @@ set hold_margin                  10
 set slew_margin                  20
 set cap_margin                   20
 # The tile views' 80 ps limit on the tile's data inputs (tile_views.tcl),
-# with the same margin, and the buffer that each input over it gets
-# (buffer_tile_inputs).
+# with the same margin, and the buffers that each input over it gets
+# (buffer_tile_inputs). Before routing the stages insert a BUFx4, which the
+# repair_design of the next routed round sizes for the limit; the ECO stage
+# has no such repair after it, so it takes the smallest of the larger
+# buffers that meets the target.
 set tile_input_slew_target       [expr {80.0 * (1.0 - $slew_margin / 100.0)}]
 set tile_input_buffer            BUFx4_ASAP7_75t_R
+set tile_input_eco_buffers       {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+                                  BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 # The top's first pass repairs only the worst endpoint of each group at each
 # step: with the present clock tree, hundreds of boundary and clock-gate
 # paths fail by up to 200 ps, and a repair of all of them had not finished

@@ -303,7 +303,7 @@ foreach net [[ord::get_db_block] getNets] {
 # whose wires are intact.
 global_route -start_incremental
 upsize_slew_drivers
-buffer_tile_inputs $tile_input_slew_target $tile_input_buffer
+buffer_tile_inputs $tile_input_slew_target $tile_input_eco_buffers
 utl::info FLW 66 "[split_clock_leaves] clock leaves split"
 upsize_clock_leaf_drivers
 
@@ -324,6 +324,11 @@ set eco_hold_margin  5
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $routed_repair_tns -skip_pin_swap \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold  -hold_margin  $eco_hold_margin -allow_setup_violations
+# Hold buffers can land on a tile input's net far from the pin: the global
+# route stage of the twelfth pass ended with u_tile0/ring_in_data[5] at
+# 88.9 ps behind a chain of hold buffers on the ring input. So the tile
+# inputs are buffered again after the hold repair.
+buffer_tile_inputs $tile_input_slew_target $tile_input_eco_buffers
 report_eco_paths after
 puts "ECO path to the endpoint that was worst before the repair"
 report_checks -path_delay max -to $worst_setup_end -fields {slew capacitance fanout net} -digits 1

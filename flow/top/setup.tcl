@@ -236,6 +236,12 @@ proc report_register_clock_arrivals {} {
 # own just outside the tile's edge beside the pin, which drives only the
 # pin, and the long wire ends at the buffer's input, where the limit is the
 # cells' 320 ps. The legalizer then finds the buffer a site nearby.
+#
+# The view also puts the tile's own wire behind an input on the pin: 194 of
+# the 624 data inputs take more than 5 fF, and ring_in_data[5] 31.9 fF, on
+# which a BUFx6f beside the pin gave 81.8 ps (global route stage of the
+# twelfth pass). The buffer therefore takes the first of the given masters,
+# weakest first, whose slew at the pin meets the target.
 proc tile_inputs_over {target} {
     set pins {}
     foreach tile [get_cells -quiet -filter "ref_name == vqm_tile"] {
@@ -255,12 +261,15 @@ proc tile_inputs_over {target} {
     return $pins
 }
 
-proc buffer_tile_inputs {target master} {
+proc buffer_tile_inputs {target masters} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set row   [[[lindex [$block getRows] 0] getSite] getHeight]
     set site  [[[lindex [$block getRows] 0] getSite] getWidth]
-    set width [[[ord::get_db] findMaster $master] getWidth]
+    set width 0
+    foreach master $masters {
+        set width [expr {max($width, [[[ord::get_db] findMaster $master] getWidth])}]
+    }
     set count 0
     foreach entry [tile_inputs_over $target] {
         lassign $entry name slew
@@ -279,16 +288,21 @@ proc buffer_tile_inputs {target master} {
             [list [expr {[$tile yMax] - $y}] $x [expr {[$tile yMax] + $row}]]]
         lassign [lindex [lsort -integer -index 0 $sides] 0] distance to_x to_y
 
+        # The resizer adds a number to the name, which keeps it unique.
         set buffer_name [string map {/ _ [ _ ] _} $name]_slew
-        set suffix 1
-        while {[$block findInst $buffer_name] ne "NULL"} {
-            set buffer_name [string map {/ _ [ _ ] _} $name]_slew[incr suffix]
-        }
-        insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+        insert_buffer -buffer_cell [lindex $masters 0] -net [get_nets -of_objects $pin] -load_pins [list $pin] \
             -location [list [expr {double($to_x) / $dbu}] [expr {double($to_y) / $dbu}]] \
             -buffer_name $buffer_name -net_name ${buffer_name}_net
-        utl::info FLW 68 "$name: slew [format %.1f $slew] ps, buffer $buffer_name at\
-            ([format %.2f [expr {double($to_x) / $dbu}]], [format %.2f [expr {double($to_y) / $dbu}]])"
+        set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        set after [get_property $pin slew_max]
+        foreach master [lrange $masters 1 end] {
+            if {$after <= $target} break
+            replace_cell $buffer $master
+            set after [get_property $pin slew_max]
+        }
+        utl::info FLW 68 "$name: slew [format %.1f $slew] ps, [get_property $buffer ref_name] [get_full_name $buffer] at\
+            ([format %.2f [expr {double($to_x) / $dbu}]], [format %.2f [expr {double($to_y) / $dbu}]]),\
+            then [format %.1f $after] ps"
         incr count
     }
     utl::info FLW 68 "$count tile inputs over [format %.1f $target] ps buffered"
