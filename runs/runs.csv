@@ -114,3 +114,9 @@ top_route_fix_rebuild,vqm_top,route_fix stage (first attempt clean),,,,,0,,,top_
 top_eco_rebuild_round1,vqm_top,ECO round 1 routed (49 markers cleared by one route_fix attempt) and extracted by round 2 (estimate); stage stopped in round 2,-65.9,,4.8,,0,,,top_eleventh_pass.rst
 tile_signoff_second_rebuild,vqm_tile,signoff run on the tile rebuilt at a754a26 (setup SS / hold FF),3.2,,8.6,,0,,,top_eleventh_pass.rst
 top_global_route_second_rebuild,vqm_top,global route after routed repair round 2 (same as the first run),-47.6,-469.8,10.0,0,,,,top_eleventh_pass.rst
+top_twelfth_repair,vqm_top,repair with 81 tile inputs buffered (estimated wires),-16.2,-83.8,7.0,,,,,top_twelfth_pass.rst
+top_twelfth_global_route,vqm_top,global route after routed repair round 2,-31.6,-291.3,9.9,0,,,,top_twelfth_pass.rst
+top_twelfth_droute,vqm_top,detailed route (3 markers at iteration 36; none after the route_fix stage's first attempt),,,,,0,,,top_twelfth_pass.rst
+top_twelfth_eco_round1,vqm_top,ECO round 1 routed and extracted by round 2 (estimate),-17.9,-124.6,5.0,,0,,,top_twelfth_pass.rst
+top_twelfth_finish,vqm_top,finish after the ECO stage (extracted SS setup / FF hold; WNS 0.0 means no negative slack),0.0,0.0,5.0,,0,,,top_twelfth_pass.rst
+top_signoff_twelfth,vqm_top,signoff run on the twelfth pass's GDS (setup SS / hold FF),7.5,,4.7,,0,8841.03,,top_twelfth_pass.rst

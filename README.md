@@ -26,29 +26,35 @@ The tile's layout is its sixth pass (runs/tile_sixth_pass.rst). Its whole
 `signoff run` gives SIGNOFF OPEN with 26 checks passing. Only the mutants
 are open, at 25 of 30 against 85%, after three attempts.
 
-The top's layout in progress is its eleventh pass (runs/top_eleventh_pass.rst),
-which carries the mended RTL and the tile's sixth pass. It has been routed
-with no violation twice, the second time on a rebuild at `2d1a49c`
-(section 8), whose global route stage did not repeat the first run's
-figures. On the ECO stage's extraction, that routed database has setup WNS
--66.4 ps and hold -15.3 ps at SS and FF (estimate). The stage's first
-round mended hold (+4.8 ps) but not setup (-65.9 ps, where its repair had
-estimated -16.6 ps), and its second round had not ended when the run was
-stopped. A second rebuild at `b48ca5a` (section 9) repeated the first
-run's figures stage for stage, through the global route stage (WNS
--47.6 ps, hold +10.0 ps, no overflow) and the detailed route (3 markers
-at iteration 36); its route_fix stage had not ended when the run was
-stopped. The eleventh pass has therefore
-not been through the ECO, finish and sign-off stages, the flat checks or
-`make handoff`, and the mends are not yet in a finished layout.
+The top's layout is its twelfth pass (runs/top_twelfth_pass.rst): the
+eleventh pass's RTL, tile and flow, with two mends for items that a
+sign-off run of the top built at `9ec5d5c` failed outside the pending list.
+The tiles' own M7 straps were 1.088 um wide, over M7's 640 nm (M7.W.2);
+they are now 0.544 um wide at twice the density. Nine tile inputs were over
+the tile views' 80 ps slew limit; each tile input over 64 ps now gets a
+buffer of its own beside the pin, sized in the ECO stage. `make gds-top
+THREADS=14` built the pass from synthesis to GDS on a rebuilt tile, with no
+overflow and no routing violation left, and finish setup WNS 0.0 ps and
+hold +5.0 ps on its own extraction (the stages up to the detailed route at
+`4826663`, the rest at `e6accec`). Its whole `signoff run` (section 5)
+passes electrical, DRC, LVS, setup (+7.5 ps) and hold (+4.7 ps), and its
+static drop meets the top's 2% (VDD 1.75%, VSS 1.66%). It gave SIGNOFF
+FAIL only because the pending row that listed the old IR miss had nothing
+left to cover; that row is removed. Levels and the latency goal stay open
+as listed in `signoff/pending`.
 
-The last finished top layout is the eighth pass's, from the ECO stage's
-fifth run (`78b910f` and `4a81214` on a checkout of `39d57f5`). Its RTL
-predates the port and engine round. Its whole `signoff run` gave SIGNOFF
-FAIL with 25 checks passing, among them setup (+9.3 ps), hold (+5.2 ps)
-and clock slew. The misses left there are IR (VDD 3.33% against the top's
-2%) and levels, both in `signoff/pending`, and the flat timing, tile budget
-and clock skew checks fail (runs/top_eighth_pass.rst, section 12).
+The eleventh pass (runs/top_eleventh_pass.rst) was routed with no
+violation twice but never finished: on one rebuild (section 8) its global
+route stage did not repeat the first run's figures, and its ECO stage's
+first round ended about 50 ps short of its own estimate. The twelfth
+pass's ECO round came within 1.3 ps of its estimate, so the cause of that
+gap is still not known.
+
+The flat timing, tile budget, clock skew and IR sum checks and `make
+handoff` have not been run on the twelfth pass. Their last figures come
+from the eighth pass (`78b910f` and `4a81214` on a checkout of `39d57f5`,
+runs/top_eighth_pass.rst, section 12), whose RTL predates the port and
+engine round, and on which all four failed.
 
 The read latency of a request that waits for its queue's next-pointer loop
 is over the limit, at 21 cycles against 10 (interface 3.2). Every miss
@@ -77,11 +83,11 @@ reached the stage that measures it.
 | SLVT share | at most 25% | tile 0%; top 0.27% (157 of 57,175 cells, eighth pass) | `make check-slvt` |
 | Strip | 8:1, channels at most 10 um | 1,056.3 x 132.0 um, channels 4 to 6 um | `make floorplan-top` |
 | Top logic cells | at most 48,000 | 47,672 with buffers | `make synth-top`, seventh pass's RTL |
-| Top setup at SS after repair (estimate) | slack at least 0 | eleventh pass WNS -10.3 ps, hold +7.0 ps, estimated wires | `make repair-top`, runs/top_eleventh_pass.rst, sections 6 and 8 |
-| Top global routing | no overflow | eleventh pass, second rebuild: 0 at the stage's end, WNS -47.6 ps (TNS -0.47 ns), hold +10.0 ps, as in the first run | `make gds-top THREADS=14` at `b48ca5a`, runs/top_eleventh_pass.rst, section 9 |
-| Top detailed routing | no violation | eleventh pass, first rebuild: 1 after iteration 36 (1 h 29 min), 0 after the route_fix stage's first attempt (12 min) | `make gds-top THREADS=14` at `2d1a49c`, runs/top_eleventh_pass.rst, section 8 |
-| Top setup and hold at SS and FF, extracted (estimate) | slack at least 0 | eighth pass: setup +9.3 ps, hold +5.2 ps, output setup pass, no pin over the slew limit, clock slew at TT pass | `signoff run signoff/vqm_top.toml`, runs/top_eighth_pass.rst, section 12 |
-| Top IR, DRC, LVS, gate-level simulation | as specified | eighth pass: DRC (297 of 1,484 windows), LVS and gate-level simulation pass; static IR with the tiles' power VDD 3.33%, VSS 3.21% against the top's 2% (miss); both levels VDD 3.734% and VSS 3.597% of 3% (miss, `make check-ir-rails`) | same |
+| Top setup at SS after repair (estimate) | slack at least 0 | twelfth pass WNS -16.2 ps, hold +7.0 ps, estimated wires | `make gds-top THREADS=14` at `4826663`, runs/top_twelfth_pass.rst, section 2 |
+| Top global routing | no overflow | twelfth pass: 0 at the stage's end, WNS -31.6 ps (TNS -0.29 ns), hold +9.9 ps | same |
+| Top detailed routing | no violation | twelfth pass: 3 after iteration 36 (1 h 24 min), 0 after the route_fix stage's first attempt and after each ECO round | same, with the ECO stage at `e6accec`, runs/top_twelfth_pass.rst, sections 3 and 4 |
+| Top setup and hold at SS and FF, extracted (estimate) | slack at least 0 | twelfth pass: setup +7.5 ps, hold +4.7 ps, no pin over its slew limit in either mode | `signoff run signoff/vqm_top.toml` at `e6accec`, runs/top_twelfth_pass.rst, section 5 |
+| Top IR, DRC, LVS, gate-level simulation | as specified | twelfth pass: DRC (297 of 1,484 windows), LVS and gate-level simulation pass; static IR VDD 1.75%, VSS 1.66% against the top's 2% (estimate: the tiles' and SRAMs' power as stated). Both levels together not run (`make check-ir-rails`); eighth pass VDD 3.734% and VSS 3.597% of 3% | same |
 | Flat timing, tile budgets, clock skew | met | eighth pass: fail 3, 57 and 21 items (flat setup -54.6 ps, hold -7.2 ps) | `make check-flat-timing check-tile-budgets check-clock-skew`, runs/top_eighth_pass.rst, section 12 |
 | Tile budgets of facing pins | one period less the setup uncertainty, plus 30 ps of wire | met by every pair, in func and shift | `make check-budget-pairs` (synthesized netlists) |
 | Scan shift, every chain | each chain's length and polarity | tile 8 of 8 (fourth pass), top 56 of 56 (eighth pass) | `make check-scan-shift-tile check-scan-shift-top` |
@@ -104,9 +110,13 @@ them and not yet mended:
   stage can end on wires that no repair has seen (13 pins over their slew
   limit in the eleventh pass's first placement, runs/top_eleventh_pass.rst,
   section 4).
-- The tile views' 80 ps input limit is held by repair on estimated wires;
-  the eleventh pass's global route stage ends with four tile inputs over
-  it (up to 142.1 ps), which the top's view then times as if they met it.
+- The tile views' 80 ps input limit is held by a buffer beside each tile
+  input over 64 ps, sized in the ECO stage on the round's extraction but
+  without the new stub's wire: in the twelfth pass two inputs that round 1
+  put at 63.7 ps read 68.8 ps on round 2's extraction and got a second
+  buffer in series (runs/top_twelfth_pass.rst, section 4). No extraction
+  follows the last round's own route before the finish stage, and the
+  routine only adds buffers, never removes one.
 - The router can keep a marker from an earlier call in the same session
   (runs/top_eleventh_pass.rst, section 7). The top's route_fix attempts
   and ECO rounds each run in a session of their own, but the ECO routine
