@@ -188,7 +188,9 @@ stopped in its DRC to give the whole run its cores.
 The static drop now meets the top's 2%: VDD 1.75% (12.3 mV) and VSS 1.66%
 (11.6 mV), against 3.33% and 3.21% in the eighth pass's run. The only IR
 item that fails is the pending row that listed the old miss, which is
-removed. The levels check is open because the tile's own whole run was not
+removed. ``signoff run signoff/vqm_top.toml --only ir -j 6 --out
+build/signoff-ir`` at ``34d7089``, on the same GDS with the row removed,
+gave ``PASS ir 2 of 2 items passed``. The levels check is open because the tile's own whole run was not
 made on this build's tile GDS; on the sixth pass's GDS it is OPEN on
 mutants alone. The latency goal is the known miss.
 
